@@ -34,6 +34,55 @@ free-entry allocation when the spill is full (``bstm_spill.sv`` 270 and 271), on
 branch of the counter unit's walk (``bstm_counter.sv`` 851) and the test-mode
 bypass of the reset synchronizer, which functional runs never select.
 
-The mutant check did not run: its own build of the RTL as Yosys reads it failed
-every bench run at the first AXI access, while the same runs pass on the RTL. It
-stands in ``signoff/pending`` until the cause is fixed.
+The mutant check first failed to start, because its own build of the RTL as
+Yosys reads it failed every bench run at the first AXI access. Once that was
+mended, the check passed its bars.
+
+Surviving mutants
+-----------------
+
+The mutant check left four survivors. We answered two of them with new tests and
+found the other two equivalent at the ports. Both tests look only at the ports,
+so they can also run on the netlists.
+
+* ``test=registers`` now holds a release walk open by queueing 16 sends on one
+  counter with ``tx_ready`` low, then writes STAT_HIT and CNT_VALUE. Only a read
+  of CNT_VALUE waits for the counter unit, so the CNT_VALUE write must be
+  answered as fast as the statistic write (8 ``clk_axi`` cycles each on the
+  RTL). A CNT_VALUE read in the same state takes 212 cycles, which shows that the
+  walk really holds the counter unit. Mutant 91 turns the write into a counter
+  read, which waits for the walk and is not answered while ``tx_ready`` stays low.
+* ``test=second`` now fills the unexpected list to 502 headers with one dead
+  entry. A header that misses searches the spill while the receive for the oldest
+  stored header waits behind it. When the header is stored, the receive starts its
+  search first, so the compaction that is now due starts in the cycle after the
+  head is freed. Mutant 94 lets the head move during that compaction, and two
+  stored headers fall behind it and are never late-matched.
+
+Mutant 18 inverts the reset value of ``staged_valid`` in ``u_unexp_bank1``. That
+bank is then enabled during a core reset and in the cycle after it, and it
+repeats its last staged request. The same reset clears the valid map, and every
+position is written again before its data is used, so no port sees the change.
+Mutant 106 keeps ``threshold_request`` high, which adds reads of
+``u_cnt_thresh`` in idle cycles. The read data is used only in stage S3 of an
+issued operation, and that read is unchanged. Both fit sign-off's rule for idle
+RAM pins and unused reads, but sign-off did not set them aside, so they stay
+listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants caught
+     - before
+     - after
+   * - all (bar 26 of 30)
+     - 29 of 30
+     - 29 of 30, survivor 18
+   * - control (bar 14 of 20)
+     - 17 of 20
+     - 19 of 20, survivor 106
+
+The nine runs pass on the RTL. ``scripts/bench.sh`` took 24.1 s for them on a
+shared machine, and sign-off measured 12.9 s of simulation. Coverage is unchanged
+at 99.6% of lines and 99.0% of branches. The new tests have not yet been run on
+the netlists (sign-off's gatesim check).

@@ -2193,6 +2193,50 @@ module beluga_stm_tb;
       note($sformatf("%s done", label));
     endtask
 
+    // COMPACTION FROM A HEAD FREED BY ITS LATE MATCH
+    // The list holds 502 headers, one of them dead, so one more header makes a
+    // compaction due. That header misses and searches the spill while the
+    // receive for the oldest stored header waits behind it. Once the header is
+    // stored, the receive starts its search before the compaction can, and the
+    // compaction starts in the cycle after the receive frees the head.
+    task automatic compaction_at_matched_head(string label);
+      int          counter = 133;
+      logic [31:0] threshold;
+      logic [10:0] handle;
+      int          oldest_id;
+      int          id;
+      longint      start;
+      filler_handle.delete();
+      filler_match.delete();
+      add_fillers(WINDOW_SLOTS + 16, 134);
+      wait_spill(label, 16);
+      for (int i = 0; i < UNEXPECTED_CAPACITY - 10; i++)
+        void'(push_header(unique_match()));
+      wait_quiet(32);
+      void'(post_receive(free_counter(), 0, model.stored[40].data[63:0]));
+      wait_quiet(32);
+
+      threshold = model.value[counter] + 1;
+      oldest_id = model.stored[0].data[99:76];
+      handle = post_receive(counter, threshold, model.stored[0].data[63:0]);
+      settle();
+      start = cycle + 2;
+      id = push_header(unique_match(), 0, start);
+      void'(add(counter, 1, start + 8));
+      expect_unexpected(label, id);
+      wait_quiet(COMPACTION_CYCLES, 20000);
+      if (!late_result_of.exists(oldest_id) || result_handle(late_result_of[oldest_id]) != handle)
+        fail($sformatf("%s: the oldest stored header was not late-matched by its receive", label));
+      else if (late_result_of[oldest_id] < header_result_of[id])
+        fail($sformatf("%s: the late match left ahead of a header transferred 8 cycles before its update", label));
+      check_register({label, " STATUS stored headers"}, ADDRESS_STATUS, {6'd0, 10'(model.stored.size()), 16'd0},
+                     32'h03FF_0000);
+
+      match_stored_headers(label);
+      clear_fillers(label);
+      note($sformatf("%s done", label));
+    endtask
+
     task automatic run_second();
       result_ready_pct = 100;
       send_ready_pct   = 100;
@@ -2205,6 +2249,7 @@ module beluga_stm_tb;
       append_search("append search 3", 130, 140, 3);
       append_search("append search 7", 131, 150, 7);
       compaction_at_freed_head("compaction at a freed head");
+      compaction_at_matched_head("compaction at a matched head");
       drain("second review");
       final_checks("second review");
     endtask
@@ -2307,6 +2352,58 @@ module beluga_stm_tb;
                          completed ? "completed" : "hung", response));
       end
       check_register("ID after a write", ADDRESS_ID, 32'h4253_544D);
+
+      // Writes to core state with the counter unit held
+      // Sends stuck behind tx_ready low keep a release walk open, and a read of
+      // another counter waits for the walk. Only a read of CNT_VALUE waits for
+      // the counter unit, so a write to it must be answered as soon as a write
+      // to a statistic.
+      begin
+        int counter = free_counter();
+        int other = (counter + 1) % 256;
+        int statistic_latency;
+        send_ready_pct = 0;
+        for (int i = 0; i < 16; i++)
+          void'(post_send(counter, model.value[counter] + 1, unique_match()));
+        wait_quiet(16);
+        void'(add(counter, 1));
+        wait_quiet(64);
+        write_register("CNT_INDEX, walk held", ADDRESS_CNT_INDEX, other);
+        axi_ready_pct = 100;
+        write_register("STAT_HIT, walk held", ADDRESS_HIT, 32'h5A5A_5A5A);
+        statistic_latency = axi_latency;
+        axi_latency = -1;
+        write_register("CNT_VALUE, walk held", ADDRESS_CNT_VALUE, 32'h5A5A_5A5A);
+        if (axi_latency >= 0) begin
+          note($sformatf("writes with the walk held answered after %0d (STAT_HIT) and %0d (CNT_VALUE) clk_axi cycles",
+                         statistic_latency, axi_latency));
+          if (axi_latency > statistic_latency)
+            fail($sformatf("CNT_VALUE write waited %0d clk_axi cycles for the held counter unit, a statistic write %0d",
+                           axi_latency, statistic_latency));
+        end
+
+        // The read must wait, or the check above proves nothing
+        axi_latency = -1;
+        fork
+          read_register("CNT_VALUE, walk held", ADDRESS_CNT_VALUE, value);
+          begin
+            idle(400);
+            send_ready_pct = 100;
+          end
+        join
+        if (axi_latency >= 0) begin
+          note($sformatf("CNT_VALUE read with the walk held answered after %0d clk_axi cycles", axi_latency));
+          if (axi_latency < 150)
+            fail($sformatf("CNT_VALUE read answered after %0d clk_axi cycles: the walk did not hold the counter unit",
+                           axi_latency));
+        end
+        if (value != model.value[other])
+          fail($sformatf("CNT_VALUE with the walk held reads %h, expected %h", value, model.value[other]));
+        axi_ready_pct = 60;
+        wait_quiet(32);
+        if (model.unsent_sends() != 0)
+          fail($sformatf("walk held: %0d sends due after tx_ready rose", model.unsent_sends()));
+      end
 
       // STATUS counts
       filler_handle.delete();
