@@ -109,12 +109,12 @@ flow-check-bad: $(BUILD)/3_place.odb
 # SIGN-OFF
 # The whole sign-off on the final layout and the project's own checks of
 # the targets that it does not measure. Every part runs, and the target
-# fails if any part failed.
+# fails if any part failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 CHECKS := $(BUILD)/checks
 
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(CHECKS); status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN).full -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN).full -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	CHECK_WORK=$(CHECKS) scripts/check_clocks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD_RUN) scripts/check_cells.tcl > $(CHECKS)/cells.log 2>&1 || status=1; \
 	grep -E "^(FAIL|PASS|cells|SLVT|hold)" $(CHECKS)/cells.log; \

@@ -356,11 +356,13 @@ transaction at a time too. When a read and a write are both pending in one cycle
 the write is served first. A register is written only when ``wstrb`` is
 ``4'hF``. A write with any other strobe completes with OKAY and changes nothing.
 Of two writes to one register, the later one wins. A write to a read-only
-register completes with OKAY and changes nothing. Every access is answered through
-the core side of the register block: a write to CTRL or CNT_INDEX reaches
-``s_axi_bvalid`` 4 ``clk_axi`` cycles after AW and W are valid, and a read reaches
-``s_axi_rvalid`` 8 ``clk_axi`` cycles after AR is valid (CNT_VALUE adds the
-counter unit's latency).
+register completes with OKAY and changes nothing. The AXI side answers a write to
+CTRL, CNT_INDEX, ID or STATUS itself, and ``s_axi_bvalid`` follows 4 ``clk_axi``
+cycles after AW and W are valid. Every read, and every write to ERROR, a statistic
+or CNT_VALUE, passes to the core side and is answered 8 ``clk_axi`` cycles after
+the request is valid. A read of CNT_VALUE also waits for the counter unit, which
+can be held by a release walk. A write to CNT_VALUE is answered without waiting
+for it.
 
 .. list-table::
    :header-rows: 1

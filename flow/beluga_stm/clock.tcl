@@ -90,6 +90,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATES
+# ICGx1 takes 60 ps to drive its subtree at the slow corner, a quarter of
+# the budget, so every gate is upsized. The placer puts a gate by its
+# enable logic, often tens of microns from its registers, so it moves to
+# their centroid, where the builder roots its subtree.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  replace_cell [$inst getName] $clock_gate_cell
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+
 # TREE
 # The platform models clock wire at 51 ohm/um, but the tree is routed on
 # M5 and above, where it is 19. With the default, the builder sizes for
@@ -98,14 +124,424 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels -apply_ndr none -dont_use_dummy_load
+  {*}$clock_tree_options -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
+
+# GATE PLACES
+# The builder roots each gate's subtree at the centre of its registers'
+# bounding box, up to 40 um from the gate. The gate moves next to that
+# root, ahead of any parasitic estimate that would go stale.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    lassign [[lindex $loads 0] getLocation] x y
+    $inst setLocation $x $y
+  }
+}
+
+# NETLIST EDITS
+# remove_buffers passes over most clock buffers, so they are taken out by
+# hand: in the database ahead of the first parasitic estimate, and through
+# the timer's own edit commands after it.
+proc bypass_buffer {name} {
+  set input [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+  set output [get_nets -of_objects [get_pins $name/Y]]
+  set loads [get_pins -of_objects $output -filter "direction == input"]
+  disconnect_pin [get_full_name $output] $name/Y
+  disconnect_pin $input $name/A
+  foreach load $loads {
+    set load [get_full_name $load]
+    disconnect_pin [get_full_name $output] $load
+    connect_pin $input $load
+  }
+  delete_instance $name
+  delete_net [get_full_name $output]
+}
+
+proc bypass_buffer_db {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc loads_of {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc tree_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend found [$iterm getInst]
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# DELAY BUFFERS
+# The builder pads the free branches with delay buffers to meet the gated
+# ones on its separate gate tree. The gates move to the register tree
+# below, so the padding goes.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+foreach name $delay_buffers {
+  bypass_buffer_db [$block findInst $name]
+}
+puts "clock: [llength $delay_buffers] delay buffers taken out"
+
+# GATE TREE
+# The builder hangs the gates on a tree of their own with a single level
+# of long branches, 100 ps later than the register tree at the same depth,
+# and their subtrees add another 70 to 120 ps. The gates get a short tree
+# instead, from the root of the register tree through a trunk buffer for
+# each quarter of the core to a feed buffer for each group of nearby
+# gates, so that they start well ahead of the free registers. The branch
+# balance below then evens them out.
+proc root_port {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterm [lindex [$net getBTerms] 0]
+      return [expr {$bterm eq "" ? "" : [$bterm getName]}]
+    }
+    if {![is_buffer [$driver getInst]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc gate_groups {gates size cell} {
+  set cells {}
+  foreach gate $gates {
+    lassign $gate name x y
+    dict lappend cells [list [expr {int($x / $cell)}] [expr {int($y / $cell)}]] $gate
+  }
+  set result {}
+  dict for {key members} $cells {
+    set members [lsort -real -index 2 [lsort -real -index 1 $members]]
+    for {set start 0} {$start < [llength $members]} {incr start $size} {
+      set group [lrange $members $start [expr {$start + $size - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach gate $group {
+        set sum_x [expr {$sum_x + [lindex $gate 1]}]
+        set sum_y [expr {$sum_y + [lindex $gate 2]}]
+      }
+      lappend result [list [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] $group]
+    }
+  }
+  return $result
+}
+
+set gate_lists {}
+set dropped_buffers {}
+foreach clock $scan_clocks {
+  set root_net [[$block findBTerm $clock] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+      set root_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![is_gate $inst] || [root_port [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    lappend gates [list $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $root_net
+  }
+  if {![llength $gates]} {
+    continue
+  }
+
+  # The old gate tree is now without loads, from the leaves up.
+  set dropped 0
+  set emptied 1
+  while {$emptied} {
+    set emptied 0
+    foreach inst [tree_below [[$block findBTerm $clock] getNet]] {
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [loads_of $inst]] == 0 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr dropped
+        set emptied 1
+        break
+      }
+    }
+  }
+  dict set gate_lists $clock $gates
+  dict set dropped_buffers $clock $dropped
+}
+
+
+# ROOT
+# The port's driver would otherwise pull the whole way from the pin to the
+# centre of the tree.
+set pin_buffers {}
+foreach clock $scan_clocks {
+  lassign [pin_center [$block findBTerm $clock]] x y
+  insert_buffer -buffer_cell $clock_pin_buffer -net [[[$block findBTerm $clock] getNet] getName] \
+    -location [list $x [expr {$y + 2.0}]] -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin
+  set load [lindex [[[$block findBTerm $clock] getNet] getITerms] 0]
+  dict set pin_buffers $clock [[$load getInst] getName]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach clock [dict keys $gate_lists] {
+  set gates [dict get $gate_lists $clock]
+  set groups [gate_groups $gates $gate_group_size $gate_group_cell]
+  set quadrants {}
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+  foreach group $groups {
+    lassign [lindex $group 0] x y
+    dict lappend quadrants [list [expr {$x > $middle_x}] [expr {$y > $middle_y}]] $group
+  }
+  set index 0
+  dict for {quadrant members} $quadrants {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach group $members {
+      lassign [lindex $group 0] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      foreach gate [lindex $group 1] {
+        lappend pins [lindex $gate 0]/CLK
+      }
+    }
+    insert_buffer -buffer_cell $gate_trunk_buffer -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] \
+      -buffer_name ${clock}_gate_trunk -net_name ${clock}_gate_trunk
+    foreach group $members {
+      lassign $group center gates_here
+      set pins {}
+      foreach gate $gates_here {
+        lappend pins [lindex $gate 0]/CLK
+      }
+      insert_buffer -buffer_cell $gate_feed_buffer -load_pins $pins -location $center \
+        -buffer_name ${clock}_gate_feed_$index -net_name ${clock}_gate_feed_$index
+      incr index
+    }
+  }
+  puts [format "clock: %s, %d gates on %d trunk and %d feed buffers, %d buffers of the old gate tree dropped" \
+    $clock [llength $gates] [dict size $quadrants] [llength $groups] [dict get $dropped_buffers $clock]]
+}
+estimate_parasitics -placement
+
+# BRANCH BALANCE
+# A branch is a clock gate with everything below it, or a free leaf
+# buffer with its registers. Each branch is brought up to the latest one
+# by a chain of delay buffers ahead of its head cell, sized from the
+# delay that one buffer added in the round before. A buffer that drives
+# registers and further buffers at once heads no branch, since a delay
+# ahead of it would move the branches below it too.
+proc branch_head {iterm} {
+  set head ""
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_gate $inst]} {
+      return $inst
+    }
+    if {![is_buffer $inst]} {
+      break
+    }
+    if {$head eq ""} {
+      set head $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  if {$head ne ""} {
+    foreach load [loads_of $head] {
+      if {[is_buffer $load] || [is_gate $load]} {
+        return ""
+      }
+    }
+  }
+  return $head
+}
+
+proc head_input {inst} {
+  if {[is_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc branch_latencies {clock} {
+  set sums {}
+  set counts {}
+  set loose 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set head [branch_head $iterm]
+    if {$head eq ""} {
+      incr loose
+      continue
+    }
+    set key [$head getName]
+    dict incr counts $key
+    if {![dict exists $sums $key]} {
+      dict set sums $key 0.0
+    }
+    dict set sums $key [expr {[dict get $sums $key] + [get_property $pin arrival_max_rise]}]
+  }
+  set means {}
+  dict for {key sum} $sums {
+    dict set means $key [expr {$sum / [dict get $counts $key]}]
+  }
+  set ::loose_registers $loose
+  return $means
+}
+
+proc balance_buffers_ahead {head} {
+  set found {}
+  set iterm [head_input $head]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match branch_balance_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend found [[$driver getInst] getName]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $found
+}
+
+set balance_index 0
+foreach clock $scan_clocks {
+  set step $branch_buffer_delay
+  set changed {}
+  for {set round 0} {$round < $branch_balance_rounds} {incr round} {
+    set means [branch_latencies $clock]
+    set values [dict values $means]
+    if {$round == 0} {
+      set target [tcl::mathfunc::max {*}$values]
+      set latest [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9]
+      puts "clock: $clock latest branches $latest, $::loose_registers registers on mixed nets"
+    } else {
+      set gained 0.0
+      set count 0
+      dict for {key before} $changed {
+        lassign $before mean buffers
+        set gained [expr {$gained + [dict get $means $key] - $mean}]
+        incr count $buffers
+      }
+      if {$count > 0 && $gained > 0} {
+        set step [expr {max(10.0, $gained / $count)}]
+      }
+    }
+    # Late branches give up buffers first. The estimate must follow these
+    # edits before any buffer goes in (EST-0104 otherwise).
+    set removed 0
+    dict for {key mean} $means {
+      if {$mean > $target + $branch_balance_tolerance} {
+        set ahead [balance_buffers_ahead [$block findInst $key]]
+        set buffers [expr {min([llength $ahead], int(($mean - $target) / $step + 0.5))}]
+        foreach name [lrange $ahead 0 [expr {$buffers - 1}]] {
+          bypass_buffer $name
+          incr removed
+        }
+      }
+    }
+    if {$removed} {
+      estimate_parasitics -placement
+    }
+
+    set changed {}
+    dict for {key mean} $means {
+      set head [$block findInst $key]
+      if {$mean > $target + $branch_balance_tolerance} {
+        continue
+      }
+      set buffers [expr {int(($target - $mean) / $step + 0.4)}]
+      if {$target - $mean < $branch_balance_tolerance || $buffers < 1} {
+        continue
+      }
+      set input [head_input $head]
+      lassign [$head getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        insert_buffer -buffer_cell $branch_buffer \
+          -load_pins [list "$key/[[$input getMTerm] getName]"] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name branch_balance_$balance_index -net_name branch_balanced_$balance_index
+        incr balance_index
+      }
+      dict set changed $key [list $mean $buffers]
+    }
+    puts [format "clock: %s round %d, %d branches from %.1f to %.1f ps, target %.1f ps, %.1f ps a buffer, %d delayed, %d buffers taken out" \
+      $clock $round [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      $target $step [dict size $changed] $removed]
+    estimate_parasitics -placement
+    if {![dict size $changed] && !$removed} {
+      break
+    }
+  }
+}
+puts "clock: $balance_index branch balance buffers inserted"
 
 # SRAM CLOCK ARRIVAL
 # The fakeram model needs 50 ps of hold at every input, more than a scan
 # flop's fast clock-to-output. Each macro is hung on the branch one buffer
-# above the leaf of the register that drives its chip enable (the wrapper's
-# staged_valid, behind the inverter that the QN-only scan flop needs), so the macro sees its edge one buffer early and its staging
+# above the leaf of the register that drives its chip enable (the
+# wrapper's staged_valid, behind the inverter that the QN-only scan flop
+# needs), so the macro sees its edge one buffer early and its staging
 # registers launch after it.
 dict for {inst net} $macro_clocks {
   set valid ""
@@ -133,9 +569,13 @@ dict for {inst net} $macro_clocks {
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set branch [[[$driver getInst] findITerm A] getNet]
   }
-  [$inst findITerm clk] connect $branch
+  connect_pin [$branch getName] [$inst getName]/clk
   puts "clock: [$inst getName] on [$branch getName] (leaf [$leaf getName])"
 }
+
+# The estimate must follow the reconnection before any buffer goes in
+# (EST-0104 otherwise).
+estimate_parasitics -placement
 
 # A fakeram clock pin loads 25 fF, as much as forty flops, so two of them
 # on a branch net slow every leaf below it past the slew limit. Each macro
@@ -146,113 +586,7 @@ dict for {inst net} $macro_clocks {
     -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
     -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
 }
-
-# BRANCH BALANCE
-# The builder makes one tree for the clock gates and one for the free
-# registers and joins them with delay buffers, which leaves the gated
-# branches up to 150 ps apart from the free leaves. Each branch (a clock
-# gate's whole subtree, or a free leaf) is pulled towards a target taken
-# from the late end of the spread. Early branches get one buffer at their
-# top in each round. A late branch loses a balance buffer that an earlier
-# round gave it, or else gets a stronger leaf driver. A buffer adds
-# 30 to 45 ps here, so more than one a round overshoots.
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc branch_of {iterm} {
-  set net [$iterm getNet]
-  set branch $net
-  for {set depth 0} {$depth < 24} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set branch $net
-      break
-    }
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $branch
-}
-
-proc branch_latencies {clock} {
-  set sums {}
-  set counts {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set branch [branch_of $iterm]
-    dict incr counts $branch
-    dict set sums $branch [expr {[dict exists $sums $branch] ? [dict get $sums $branch] : 0.0}]
-    dict set sums $branch [expr {[dict get $sums $branch] + [get_property $pin arrival_max_rise]}]
-  }
-  set means {}
-  dict for {branch sum} $sums {
-    dict set means $branch [expr {$sum / [dict get $counts $branch]}]
-  }
-  return $means
-}
-
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
-}
-
-set balance_index 0
-foreach clock $scan_clocks {
-  for {set round 0} {$round < $branch_balance_rounds} {incr round} {
-    set means [branch_latencies $clock]
-    set values [dict values $means]
-    set target [percentile $values $branch_balance_percentile]
-    set early 0
-    set late 0
-    dict for {net mean} $means {
-      if {$mean < $target - max($branch_balance_tolerance, 0.75 * $branch_buffer_delay)} {
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
-        insert_buffer -buffer_cell $branch_buffer -net [$net getName] \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name branch_balance_$balance_index -net_name branch_balanced_$balance_index
-        incr balance_index
-        incr early
-      } elseif {$mean > $target + $branch_balance_tolerance} {
-        set driver [[$net getFirstOutput] getInst]
-        set master [[$driver getMaster] getName]
-        set balance ""
-        if {[string match branch_balance_* [$driver getName]]} {
-          set balance [$driver getName]
-        }
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && [string match branch_balance_* [[$iterm getInst] getName]]} {
-            set balance [[$iterm getInst] getName]
-          }
-        }
-        if {$balance ne ""} {
-          remove_buffers [list $balance]
-          incr late
-        } elseif {[string match BUF* $master] && $master ne $branch_strong_buffer} {
-          replace_cell [$driver getName] $branch_strong_buffer
-          incr late
-        }
-      }
-    }
-    puts [format "clock: %s round %d, %d branches from %.1f to %.1f ps, target %.1f ps, %d delayed, %d strengthened" \
-      $clock $round [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $early $late]
-    if {$early == 0 && $late == 0} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-}
-puts "clock: $balance_index branch balance buffers"
 
 # CLOCK BALANCE
 # clk_axi has a tenth of the sinks of clk and comes out shorter. Buffers

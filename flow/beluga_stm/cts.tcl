@@ -7,20 +7,29 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # CLOCK TREE SETTINGS
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_tree_options {}
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_pin_buffer BUFx24_ASAP7_75t_SL
+set gate_trunk_buffer BUFx24_ASAP7_75t_SL
+set gate_feed_buffer BUFx12_ASAP7_75t_SL
+set gate_group_size 8
+set gate_group_cell 40.0         ;# um, side of the square that one feed buffer serves
 set clock_wire_layer M5
 set clock_pin_margin 5.0
 set clock_pin_spacing 0.384      ;# eight M5 tracks to the next pin
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set branch_buffer BUFx4_ASAP7_75t_L
+set branch_buffer_delay 25       ;# ps, first guess for one delay buffer at the slow corner
+set branch_balance_tolerance 12  ;# ps
+set branch_balance_rounds 4
 set clock_balance_buffer BUFx4_ASAP7_75t_L
-set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_balance_delay 8        ;# ps, half a balance buffer at the slow corner
-set clock_balance_step 25.0     ;# ps, first guess for one balance buffer
+set clock_balance_step 25.0      ;# ps, first guess for one balance buffer
 set clock_balance_rounds 4
-set branch_buffer BUFx8_ASAP7_75t_L
-set branch_strong_buffer BUFx16f_ASAP7_75t_L
-set branch_buffer_delay 35       ;# ps added by one branch buffer at the slow corner
-set branch_balance_percentile 0.9
-set branch_balance_tolerance 15  ;# ps
-set branch_balance_rounds 5
 
 source flow/beluga_stm/clock.tcl
 

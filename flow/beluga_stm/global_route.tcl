@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # GLOBAL ROUTE SETTINGS
 set route_adjustment 0.25        ;# the platform's own figure for M2 to M7
 set route_slack_allowance 30     ;# ps of setup that detailed routing may still meet
-set route_hold_margin 4          ;# ps, against the extracted parasitics of the finished layout
+set route_hold_margin 10         ;# ps, against the extracted parasitics of the finished layout
+set route_slew_margin 20         ;# percent, for detours in detailed routing
 
 # ROUTING LAYERS
 # Signals stay on M1 to M7 (M1 only for pin access), so M8 and M9 carry
@@ -29,11 +30,14 @@ report_worst_slack -min >> $reports/grt_wns_before_repair.txt
 
 # REPAIR ON ROUTED PARASITICS
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -repair_tns 100
+
+# The test controls are lifted for the slew repair too, since the resizer
+# passes over the scan-enable tree while case analysis holds it.
 foreach {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30
 foreach {port value} $test_controls {
   set_case_analysis $value [get_ports $port]

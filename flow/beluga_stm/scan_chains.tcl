@@ -184,7 +184,7 @@ foreach iterm [$enable_net getITerms] {
 set enable_master [[ord::get_db] findMaster $scan_enable_buffer]
 dict for {bin members} $bins {
   lassign $bin column row
-  set buffer [odb::dbInst_create $block $enable_master scan_enable_${column}_$row]
+  set buffer [odb::dbInst_create $block $enable_master scan_enable_buffer_${column}_$row]
   set leaf [odb::dbNet_create $block scan_enable_${column}_$row]
   set sum_x 0
   set sum_y 0

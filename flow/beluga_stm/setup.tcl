@@ -77,9 +77,3 @@ set slew_margin 10
 set cap_margin 10
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
-# CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 24
-set clock_cluster_diameter 40
-set hold_margin 10
