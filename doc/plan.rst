@@ -349,7 +349,20 @@ phase reference, so no crossing depends on which core edge is shared:
 
 The two trees are balanced to each other, so crossings see no more skew than paths
 within one clock. Insertion delay is at most 350 ps on ``clk`` and 420 ps on
-``clk_axi``, skew at most 80 ps in each.
+``clk_axi``, skew at most 80 ps in each, and the slew at every pin of a tree at
+most 80 ps.
+
+Each tree starts at a buffer beside its pin. The tree builder makes the register
+tree for the free registers and a subtree below each clock gate. The gates hang
+on a short tree of their own from the register tree's root: a trunk buffer for
+each quarter of the core and a feed buffer for each group of up to eight gates
+within 40 um. A gate and its subtree take 70 to 120 ps at the slow corner, so the
+gates start that much ahead of the free leaves. Every branch (a gate with its
+subtree, or a free leaf buffer with its registers) is then brought level with
+the latest one by a chain of delay buffers ahead of its head. Each SRAM clock is
+taken one buffer above the leaf of the register that drives its chip enable,
+through a buffer of its own, for the macro's 50 ps input hold. ``clk_axi`` is
+delayed at its pin until its mean arrival meets that of ``clk``.
 
 Resets
 ------
@@ -420,17 +433,20 @@ Power grid
 
 M1 and M2 followpins feed the rows. M5 straps (0.12 um, 5.4 um pitch) and M6
 straps (0.288 um, 5.4 um pitch) spread the current over the core and reach the
-macros' M4 supply bars. M8 (0.96 um, 10.8 um pitch) and M9 (1.6 um, 21.6 um pitch)
-straps carry the block's supply pins. M7 is left to signals apart from the via
-stacks that join M6 to M9. The via arrays from M6 up get explicit cut pitches,
-because the generator's defaults break the deck's cut spacing. Static IR drop is
-limited to 3% per rail, with the macros at 6, 3.5 and 2 mW each.
+macros' M4 supply bars. M7 straps (0.544 um, 21.6 um pitch) join M6 to the M8
+straps (1.6 um, 10.8 um pitch), and M9 straps (1.6 um, 21.6 um pitch) carry the
+block's supply pins with M8. A via stack straight from M6 to M9 is avoided,
+because its M7 landings are wider than M7 allows. The via arrays from M6 up get
+explicit cut pitches (0.08 um on V6 and V7, 0.114 um on V8), because the
+generator's defaults break the deck's cut spacing. Static IR drop is limited to
+3% per rail, with the macros at 6, 3.5 and 2 mW each.
 
 Cell mix
 --------
 
-Synthesis maps to LVT, so flops, clock gates and the clock tree are LVT. Repair
-may use RVT and SLVT cells. SLVT is limited to 28% of cells. Hold buffers are
+Synthesis maps to LVT, so flops are LVT. The clock tree and the clock gates are
+SLVT, for a shorter insertion delay. Repair may use RVT and
+SLVT cells. SLVT is limited to 28% of cells. Hold buffers are
 limited to 8% of the cell area.
 
 Sizes

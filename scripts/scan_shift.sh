@@ -13,8 +13,9 @@ mkdir -p "$work"
 
 # CELL MODELS
 # Yosys writes a model of each cell from its Liberty function. The clock
-# gate has a state table that read_liberty leaves out, so it is written by
-# hand, and the SRAMs take the kit's own models.
+# gates have a state table that read_liberty leaves out, so a model is
+# written by hand for each gate cell in the netlist, and the SRAMs take the
+# kit's own models.
 libs=()
 for flavor in L R SL; do
   for group in AO_${flavor}VT_SS_nldm_211120 INVBUF_${flavor}VT_SS_nldm_220122 OA_${flavor}VT_SS_nldm_211120 \
@@ -37,8 +38,10 @@ done
 } > "$work/cells.ys"
 yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 || { tail -20 "$work/cells.log"; exit 1; }
 
-cat > "$work/icg.v" <<'MODEL'
-module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+: > "$work/icg.v"
+for gate in $(grep -oE "^ *ICG[A-Za-z0-9_]+" "$netlist" | sort -u); do
+  cat >> "$work/icg.v" <<MODEL
+module $gate (output GCLK, input ENA, input SE, input CLK);
   reg enable_latched;
   always @(CLK or ENA or SE)
     if (!CLK)
@@ -46,6 +49,7 @@ module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
   assign GCLK = CLK & enable_latched;
 endmodule
 MODEL
+done
 # Icarus does not parse the kit's specify blocks, which carry no delays.
 for macro in fakeram_256x128 fakeram_256x64 fakeram7_256x32; do
   sed '/^ *specify/,/^ *endspecify/d' "$(ls "$platform/verilog/$macro".*v | head -1)" > "$work/$macro.v"
