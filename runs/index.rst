@@ -75,3 +75,25 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 77,723
      - 11,749 (cells)
      - ``route_d24.rst``
+   * - cts-gate-tree
+     - 5012a6d
+     - clock tree steps on the place-d24 inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``cts_gate_tree.rst``
+   * - signoff-d24
+     - 5012a6d
+     - GDS, whole sign-off with a verdict
+     - +19.3
+     - 0
+     - -7.3 (SS, extracted)
+     - 0
+     - 1 router marker, no deck marker in the 75 windows drawn
+     - 76,460
+     - 11,704 (cells)
+     - ``signoff_d24.rst``
