@@ -102,7 +102,7 @@ clean-flow:
 # The floorplan check must fail on a database with known faults.
 flow-check-bad: $(BUILD)/3_place.odb
 	$(OPENROAD_RUN) tests/cases/floorplan_bad.tcl > $(LOGS)/floorplan_bad.log 2>&1
-	@if PLACED_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	@if PLACED_DB=$(BUILD)/floorplan_bad.odb FLOORPLAN_DB=$(BUILD)/floorplan_bad_2.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a database with known faults"; exit 1; fi
 	@grep "^FAIL" $(LOGS)/check_floorplan_bad.log
 
@@ -118,6 +118,8 @@ signoff: $(BUILD)/6_final.gds
 	CHECK_WORK=$(CHECKS) scripts/check_clocks.sh $(BUILD)/6_final.odb $(BUILD)/6_final.spef || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD_RUN) scripts/check_cells.tcl > $(CHECKS)/cells.log 2>&1 || status=1; \
 	grep -E "^(FAIL|PASS|cells|SLVT|hold)" $(CHECKS)/cells.log; \
+	PLACED_DB=$(BUILD)/3_place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1 || status=1; \
+	grep -E "^(FAIL|FLOORPLAN|floorplan utilization)" $(CHECKS)/floorplan.log; \
 	scripts/scan_shift.sh $(BUILD)/final.v $(CHECKS)/scan_shift || status=1; \
 	exit $$status
 

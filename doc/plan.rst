@@ -402,6 +402,14 @@ in x and the 2.16 um row and M4 pitch in y. At WINDOW_DEPTH 24 the scan netlist
 has 9,556 um2 of cells, so the core is 208.2 x 159.8 um and the macros take 24% of
 it.
 
+The 53% is the floorplan's utilization, the figure that sizes the outline: cells
+of the scan netlist, taps and macros over the core, as the floorplan stage leaves
+them. The floorplan check holds it to 53% within one point (53.6% in run
+signoff-d24). Placement repair, the clock tree and hold repair add cells
+afterwards, so the routed utilization is reported beside it without a limit
+(60.1% in run signoff-d24). The die that this gives, 212.1 x 164.2 um (34,820 um2,
+1.29 to 1), is held by the specification's outline limits on the final layout.
+
 * Fakeram pins are all on the macro's left edge (M4), so each unit's macros face
   each other across a 21.6 um channel: the left one mirrored (MY), the right one
   upright (R0). The channel holds the owner's staging flops and the buffers that

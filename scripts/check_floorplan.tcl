@@ -63,10 +63,26 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "core %.1f x %.1f um, cells %.0f um2, taps %.0f um2, macros %.0f um2, utilization %.1f%%" \
+puts [format "core %.1f x %.1f um, cells %.0f um2, taps %.0f um2, macros %.0f um2, placed utilization %.1f%%" \
   $core_width $core_height $cell_area $tap_area $macro_area $utilization]
-if {abs($utilization - 100.0 * $core_utilization) > 5.0} {
-  fail [format "utilization %.1f%% is not near 53%%" $utilization]
+
+# The 53% sizes the outline: cells of the scan netlist, taps and macros
+# over the core, as the floorplan stage leaves them. Placement repair adds
+# to the cells, so the placed figure above is reported without a limit.
+set floorplan_db [setting FLOORPLAN_DB $build_dir/2_floorplan.odb]
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $floorplan_db
+set floorplan_block [[$floorplan getChip] getBlock]
+set floorplan_area 0.0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  set floorplan_area [expr {$floorplan_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set floorplan_core [$floorplan_block getCoreArea]
+set floorplan_utilization [expr {100.0 * $floorplan_area / ([um [$floorplan_core dx]] * [um [$floorplan_core dy]])}]
+puts [format "floorplan utilization %.1f%% (%.0f um2 of cells, taps and macros)" $floorplan_utilization $floorplan_area]
+if {abs($floorplan_utilization - 100.0 * $core_utilization) > 1.0} {
+  fail [format "floorplan utilization %.1f%% lies outside 53%% +/- 1" $floorplan_utilization]
 }
 
 # MACROS

@@ -75,3 +75,14 @@ fakeram7_256x32 = 2.0
 [[goal]]
 figure = "bench_window_gbps"
 min = 800
+
+[[goal]]
+figure = "die_area_um2"
+min = 33900
+max = 35700
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.27
+max = 1.33
