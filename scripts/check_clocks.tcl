@@ -17,11 +17,13 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 # Parasitics from the final layout's extraction, or placement estimates for
-# a database that is not routed yet
+# a database that is not routed yet, with clock wire on M5 as the tree
+# stage estimates it
 if {$::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
 } else {
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

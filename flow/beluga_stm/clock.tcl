@@ -127,26 +127,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}$clock_tree_options -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
 
-# GATE PLACES
-# The builder roots each gate's subtree at the centre of its registers'
-# bounding box, up to 40 um from the gate. The gate moves next to that
-# root, ahead of any parasitic estimate that would go stale.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-    lassign [[lindex $loads 0] getLocation] x y
-    $inst setLocation $x $y
-  }
-}
-
 # NETLIST EDITS
 # remove_buffers passes over most clock buffers, so they are taken out by
 # hand: in the database ahead of the first parasitic estimate, and through
@@ -213,6 +193,89 @@ proc tree_below {net} {
   return $found
 }
 
+# BUFFER PLACES
+# The builder puts the buffers of a gated subtree at the points of an
+# H-tree over the registers' bounding box. The activation buffer's gates
+# each clock two groups 60 um apart with the counter macros between them,
+# so those points fall on the macros and legalize to their edges, up to
+# 50 um from the registers that they drive. Every leaf buffer, and every
+# buffer below a clock gate, moves to the centre of its loads, from the
+# leaves up.
+proc load_centroid {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set moved_buffers 0
+set buffer_order {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst]} {
+    set buffer_order [concat $buffer_order [tree_below [[$inst findITerm GCLK] getNet]]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [lsearch -exact $buffer_order $inst] < 0} {
+    set leaf 1
+    foreach load [loads_of $inst] {
+      if {[is_buffer $load] || [is_gate $load]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend buffer_order $inst
+    }
+  }
+}
+foreach inst [lreverse $buffer_order] {
+  set centre [load_centroid $inst]
+  if {$centre eq ""} {
+    continue
+  }
+  lassign $centre x y
+  set master [$inst getMaster]
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 2 * $dbu} {
+    $inst setLocation $x $y
+    incr moved_buffers
+  }
+}
+puts "clock: $moved_buffers clock buffers moved to the centre of their loads"
+
+# GATE PLACES
+# The builder roots each gate's subtree at the centre of its registers'
+# bounding box, up to 40 um from the gate. The gate moves next to that
+# root, ahead of any parasitic estimate that would go stale.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    lassign [[lindex $loads 0] getLocation] x y
+    $inst setLocation $x $y
+  }
+}
+
 # DELAY BUFFERS
 # The builder pads the free branches with delay buffers to meet the gated
 # ones on its separate gate tree. The gates move to the register tree
@@ -233,7 +296,7 @@ puts "clock: [llength $delay_buffers] delay buffers taken out"
 # of long branches, 100 ps later than the register tree at the same depth,
 # and their subtrees add another 70 to 120 ps. The gates get a short tree
 # instead, from the root of the register tree through a trunk buffer for
-# each quarter of the core to a feed buffer for each group of nearby
+# each sixth of the die to a feed buffer for each group of nearby
 # gates, so that they start well ahead of the free registers. The branch
 # balance below then evens them out.
 proc root_port {iterm} {
@@ -338,15 +401,27 @@ estimate_parasitics -placement
 foreach clock [dict keys $gate_lists] {
   set gates [dict get $gate_lists $clock]
   set groups [gate_groups $gates $gate_group_size $gate_group_cell]
-  set quadrants {}
-  set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-  set middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+  set regions {}
+  set region_width [expr {[$die dx] / double($dbu) / $gate_trunk_columns}]
+  set region_height [expr {[$die dy] / double($dbu) / $gate_trunk_rows}]
   foreach group $groups {
     lassign [lindex $group 0] x y
-    dict lappend quadrants [list [expr {$x > $middle_x}] [expr {$y > $middle_y}]] $group
+    dict lappend regions [list [expr {int($x / $region_width)}] [expr {int($y / $region_height)}]] $group
   }
+  # Each trunk stands half way from the register root to its region's
+  # gates. At the gates' centre, 80 um of wire from the root gave its input
+  # 87 to 96 ps of slew at the slow corner, and a trunk for each quarter
+  # of the die left its farthest feeds 100 um away.
+  set first_gate [lindex $gates 0 0]
+  set root [[[[$block findInst $first_gate] findITerm CLK] getNet] getFirstOutput]
+  set root_inst [$root getInst]
+  replace_cell [$root_inst getName] $clock_root_upsize
+  estimate_parasitics -placement
+  lassign [$root_inst getLocation] root_x root_y
+  set root_x [expr {$root_x / double($dbu)}]
+  set root_y [expr {$root_y / double($dbu)}]
   set index 0
-  dict for {quadrant members} $quadrants {
+  dict for {region members} $regions {
     set sum_x 0.0
     set sum_y 0.0
     set pins {}
@@ -358,8 +433,9 @@ foreach clock [dict keys $gate_lists] {
         lappend pins [lindex $gate 0]/CLK
       }
     }
-    insert_buffer -buffer_cell $gate_trunk_buffer -load_pins $pins \
-      -location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] \
+    set trunk_x [expr {$root_x + $gate_trunk_reach * ($sum_x / [llength $members] - $root_x)}]
+    set trunk_y [expr {$root_y + $gate_trunk_reach * ($sum_y / [llength $members] - $root_y)}]
+    insert_buffer -buffer_cell $gate_trunk_buffer -load_pins $pins -location [list $trunk_x $trunk_y] \
       -buffer_name ${clock}_gate_trunk -net_name ${clock}_gate_trunk
     foreach group $members {
       lassign $group center gates_here
@@ -373,7 +449,7 @@ foreach clock [dict keys $gate_lists] {
     }
   }
   puts [format "clock: %s, %d gates on %d trunk and %d feed buffers, %d buffers of the old gate tree dropped" \
-    $clock [llength $gates] [dict size $quadrants] [llength $groups] [dict get $dropped_buffers $clock]]
+    $clock [llength $gates] [dict size $regions] [llength $groups] [dict get $dropped_buffers $clock]]
 }
 estimate_parasitics -placement
 
@@ -464,15 +540,45 @@ proc balance_buffers_ahead {head} {
   return $found
 }
 
-set balance_index 0
+# LOOSE REGISTERS
+# A register on a net that also drives further buffers heads no branch, so
+# the balance cannot reach it and it stays up to 30 ps ahead of the rest.
+# Each gets a leaf buffer of its own.
+set loose_index 0
 foreach clock $scan_clocks {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_gate $inst]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [branch_head $iterm] ne ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $loose_register_buffer -load_pins [list [get_full_name $pin]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name loose_register_$loose_index -net_name loose_register_$loose_index
+    incr loose_index
+  }
+}
+if {$loose_index} {
+  estimate_parasitics -placement
+}
+puts "clock: $loose_index registers on mixed nets given a leaf buffer"
+
+proc balance_branches {clock target} {
+  global block dbu branch_buffer branch_buffer_delay branch_balance_tolerance branch_balance_rounds balance_index
   set step $branch_buffer_delay
   set changed {}
   for {set round 0} {$round < $branch_balance_rounds} {incr round} {
     set means [branch_latencies $clock]
     set values [dict values $means]
     if {$round == 0} {
-      set target [tcl::mathfunc::max {*}$values]
+      if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}$values]
+      }
       set latest [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9]
       puts "clock: $clock latest branches $latest, $::loose_registers registers on mixed nets"
     } else {
@@ -533,6 +639,13 @@ foreach clock $scan_clocks {
       break
     }
   }
+  return $target
+}
+
+set balance_index 0
+set balance_targets {}
+foreach clock $scan_clocks {
+  dict set balance_targets $clock [balance_branches $clock ""]
 }
 puts "clock: $balance_index branch balance buffers inserted"
 
@@ -588,28 +701,45 @@ dict for {inst net} $macro_clocks {
 }
 estimate_parasitics -placement
 
+# The macros' buffers load the branches that they hang on, so those
+# branches are balanced again to the same target.
+foreach clock $scan_clocks {
+  balance_branches $clock [dict get $balance_targets $clock]
+}
+puts "clock: $balance_index branch balance buffers in all"
+
 # CLOCK BALANCE
 # clk_axi has a tenth of the sinks of clk and comes out shorter. Buffers
 # between its pin and its root bring its mean arrival up to that of clk,
 # so crossings between the two see no more skew than paths within one.
 # Each round adds as many as the last round's delay per buffer calls for.
-set core_mean [mean_clock_arrival clk slow]
+# Routing takes more off the wire-heavy clk tree than off the clk_axi
+# chain (14.5 against 2.4 ps in run signoff-d24), so clk_axi aims that
+# much below clk.
+set core_mean [expr {[mean_clock_arrival clk slow] - $clock_balance_lead}]
 set axi_pin [pin_center [$block findBTerm clk_axi]]
 set added 0
 set step $clock_balance_step
+set cell $clock_balance_buffer
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   set gap [expr {$core_mean - [mean_clock_arrival clk_axi slow]}]
-  if {$round > 0} {
+  if {$round > 0 && $cell eq $clock_balance_buffer} {
     set step [expr {max(5.0, ($last_gap - $gap) / $count)}]
   }
-  puts [format "clock: clk leads clk_axi by %.1f ps at the slow corner" [expr {-$gap}]]
+  puts [format "clock: clk_axi is %.1f ps from its target at the slow corner" [expr {-$gap}]]
   if {$gap < $clock_balance_delay} {
     break
   }
-  set count [expr {max(1, round($gap / $step))}]
+  # Whole steps first, then one small buffer for the rest
+  set cell $clock_balance_buffer
+  set count [expr {int($gap / $step)}]
+  if {$count == 0} {
+    set cell $clock_balance_fine_buffer
+    set count 1
+  }
   for {set index 0} {$index < $count} {incr index} {
     set axi_net [[$block findBTerm clk_axi] getNet]
-    insert_buffer -buffer_cell $clock_balance_buffer -net [$axi_net getName] \
+    insert_buffer -buffer_cell $cell -net [$axi_net getName] \
       -location [list [lindex $axi_pin 0] [expr {3.0 + $added * 1.5}]] \
       -buffer_name clk_axi_balance_$added -net_name clk_axi_balanced_$added
     incr added
@@ -618,4 +748,14 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 puts "clock: $added balance buffers on clk_axi"
+detailed_placement
+
+# LEGAL BALANCE
+# The balance buffers go in stacked on their branch heads, and legalizing
+# spreads them, which moved some branches by up to 15 ps. The branches are
+# balanced once more on the legal places. The chain at its pin has moved
+# every clk_axi branch alike, so that clock takes its latest branch now.
+estimate_parasitics -placement
+balance_branches clk [dict get $balance_targets clk]
+balance_branches clk_axi ""
 detailed_placement

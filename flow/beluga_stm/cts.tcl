@@ -15,6 +15,10 @@ set clock_tree_options {}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_pin_buffer BUFx24_ASAP7_75t_SL
 set gate_trunk_buffer BUFx24_ASAP7_75t_SL
+set gate_trunk_reach 0.5        ;# of the way from the register root to the gates
+set gate_trunk_columns 3
+set gate_trunk_rows 2
+set clock_root_upsize BUFx24_ASAP7_75t_SL
 set gate_feed_buffer BUFx12_ASAP7_75t_SL
 set gate_group_size 8
 set gate_group_cell 40.0         ;# um, side of the square that one feed buffer serves
@@ -29,7 +33,10 @@ set branch_balance_rounds 4
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_delay 8        ;# ps, half a balance buffer at the slow corner
 set clock_balance_step 25.0      ;# ps, first guess for one balance buffer
+set clock_balance_fine_buffer BUFx2_ASAP7_75t_SL
 set clock_balance_rounds 4
+set clock_balance_lead 12        ;# ps, what routing takes off clk more than clk_axi
+set loose_register_buffer BUFx4_ASAP7_75t_SL
 
 source flow/beluga_stm/clock.tcl
 
