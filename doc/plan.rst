@@ -353,16 +353,22 @@ within one clock. Insertion delay is at most 350 ps on ``clk`` and 420 ps on
 most 80 ps.
 
 Each tree starts at a buffer beside its pin. The tree builder makes the register
-tree for the free registers and a subtree below each clock gate. The gates hang
-on a short tree of their own from the register tree's root: a trunk buffer for
-each quarter of the core and a feed buffer for each group of up to eight gates
-within 40 um. A gate and its subtree take 70 to 120 ps at the slow corner, so the
-gates start that much ahead of the free leaves. Every branch (a gate with its
-subtree, or a free leaf buffer with its registers) is then brought level with
-the latest one by a chain of delay buffers ahead of its head. Each SRAM clock is
-taken one buffer above the leaf of the register that drives its chip enable,
-through a buffer of its own, for the macro's 50 ps input hold. ``clk_axi`` is
-delayed at its pin until its mean arrival meets that of ``clk``.
+tree for the free registers and a subtree below each clock gate. Every leaf buffer,
+and every buffer below a gate, is then placed at the centre of its loads, since
+the builder's H-tree points can fall on a macro. The gates hang on a short tree of
+their own from the register tree's root (BUFx24): a trunk buffer for each sixth of
+the die, half way between the root and its gates, and a feed buffer for each group
+of up to eight gates within 40 um. Every branch (a gate with its subtree, or a free
+leaf buffer with its registers) is brought level with the latest one by a chain
+of delay buffers ahead of its head. Each SRAM clock is taken one buffer above the
+leaf of the register that drives its chip enable, through a buffer of its own, for
+the macro's 50 ps input hold, and the branches are balanced again after that and
+once more after legalizing.
+
+``clk_axi`` is delayed at its pin until its mean arrival is 12 ps below that of
+``clk``. Routing takes more off the wire-heavy ``clk`` tree than off the buffer
+chain of ``clk_axi`` (14.5 against 2.4 ps in run signoff-d24), so the two meet
+after routing.
 
 Resets
 ------
