@@ -97,3 +97,14 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 76,460
      - 11,704 (cells)
      - ``signoff_d24.rst``
+   * - route-tree5
+     - 7b4e7d3
+     - finish, sign-off not run
+     - +8.3
+     - 0
+     - +0.69
+     - none
+     - 1 marker
+     - 75,465
+     - 11,632
+     - ``route_tree5.rst``
