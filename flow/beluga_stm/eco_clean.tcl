@@ -1,0 +1,153 @@
+source flow/beluga_stm/setup.tcl
+source flow/lib/layout_edit.tcl
+set_thread_count $num_threads
+set eco_dir [setting ECO_DIR build/beluga_stm_eco]
+set reports $eco_dir/reports
+set prefix "eco clean"
+
+# ROUTER MARKERS AND SLEW AFTER THE SECOND ROUND
+# Each round's route can leave markers: after a stop on a pin without an
+# access point (DRT-1231) a round routes every signal net again, and on
+# signoff-r3's layout that route stalled at 752 markers from its fourth
+# iteration on, most of them shorts between long M6 nets that the first
+# round had buffered. Every net named in a marker loses its wires and is
+# routed again, global and detailed, a few times over. The nets over the
+# 90 ps slew limit were those shorted nets' detours and their drivers.
+# Each logic cell that drives a data pin over the limit then takes its
+# SLVT twin, which has the same outline and pins, so no cell or wire
+# moves. The result is 5_clean.odb with its extraction.
+set clean_passes 3
+set slew_limit 90.0              ;# ps, the second stepping's data transition
+
+read_db $eco_dir/5_route.odb
+source $platform_dir/liberty_suppressions.tcl
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach liberty [platform_liberty $corner $vt_flavors $macro_masters] {
+    read_liberty -corner $corner $liberty
+  }
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc_strict constraints/eco_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $layout_dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The nets named in a router report's markers
+proc marker_nets {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      dict set nets $name 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# REROUTE
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+remove_fillers
+set markers $reports/eco_2_drt.rpt
+for {set pass 1} {$pass <= $clean_passes} {incr pass} {
+  set names [marker_nets $markers]
+  if {![llength $names]} {
+    break
+  }
+  puts "$prefix: pass $pass, [llength $names] nets in the markers of $markers"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$prefix: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_clean_${pass}_congestion.rpt
+  set markers $reports/eco_clean_${pass}_drt.rpt
+  route_edited $block $markers "$prefix pass $pass" 3
+}
+set left [llength [marker_nets $markers]]
+puts "$prefix: $left nets in the markers of $markers"
+place_fill $vt_flavors
+if {![design_is_routed]} {
+  error "$prefix: unrouted nets remain"
+}
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/5_clean.spef
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $eco_dir/5_clean.spef
+}
+
+# SLEW BY THRESHOLD SWAP
+# The SLVT twin of a logic cell, or "" for a register, a clock cell, a
+# cell already SLVT or one without a twin
+proc slvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor]} {
+    return ""
+  }
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAPCELL|FILLER|DECAP|TIE)} $base]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_SL
+  if {[$::db findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# The data pins over the limit at any corner, each with its net's driver
+proc slew_misses {} {
+  set misses {}
+  set file $::reports/eco_clean_slew.txt
+  report_check_types -max_slew -violators -no_line_splits > $file
+  set report [open $file]
+  set text [read $report]
+  close $report
+  foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins $name]
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    dict set misses $name [get_full_name [get_cells -of_objects $driver]]
+  }
+  return $misses
+}
+
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+set misses [slew_misses]
+set start_hold [worst_hold]
+puts [format "%s: %d data pins over %.0f ps, hold %.2f ps" $prefix [dict size $misses] $slew_limit $start_hold]
+set swapped {}
+dict for {pin driver} $misses {
+  set inst [$block findInst $driver]
+  set twin [slvt_twin $inst]
+  if {$twin eq "" || [dict exists $swapped $driver]} {
+    continue
+  }
+  dict set swapped $driver [[$inst getMaster] getName]
+  $inst swapMaster [$db findMaster $twin]
+}
+set misses [slew_misses]
+puts [format "%s: %d drivers swapped to SLVT, %d data pins over %.0f ps, hold %.2f ps" \
+  $prefix [dict size $swapped] [dict size $misses] $slew_limit [worst_hold]]
+dict for {pin driver} $misses {
+  puts "$prefix: left over $pin, driven by $driver"
+}
+report_worst_slack -max
+report_worst_slack -min
+write_db $eco_dir/5_clean.odb
