@@ -13,9 +13,10 @@ set prefix "eco clean"
 # round had buffered. Every net named in a marker loses its wires and is
 # routed again, global and detailed, a few times over. The nets over the
 # 90 ps slew limit were those shorted nets' detours and their drivers.
-# Each logic cell that drives a data pin over the limit then takes its
-# SLVT twin, which has the same outline and pins, so no cell or wire
-# moves. The result is 5_clean.odb with its extraction.
+# Each cell that drives a data pin over the limit then takes its SLVT
+# twin, which has the same outline and pins, so no cell or wire moves.
+# A scan flop may take its twin too: its clock pin and the tree stay.
+# The result is 5_clean.odb with its extraction.
 set clean_passes 3
 set slew_limit 90.0              ;# ps, the second stepping's data transition
 
@@ -89,14 +90,14 @@ foreach corner {SS TT FF} {
 }
 
 # SLEW BY THRESHOLD SWAP
-# The SLVT twin of a logic cell, or "" for a register, a clock cell, a
-# cell already SLVT or one without a twin
+# The SLVT twin of a logic cell or scan flop, or "" for a latch, a clock
+# gate, a cell already SLVT or one without a twin
 proc slvt_twin {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor]} {
     return ""
   }
-  if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAPCELL|FILLER|DECAP|TIE)} $base]} {
+  if {[regexp {^(DHL|DLL|ICG|TAPCELL|FILLER|DECAP|TIE)} $base]} {
     return ""
   }
   set twin ${base}_ASAP7_75t_SL
@@ -120,7 +121,7 @@ proc slew_misses {} {
       continue
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    dict set misses $name [get_full_name [get_cells -of_objects $driver]]
+    dict set misses $name [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   }
   return $misses
 }
@@ -133,20 +134,21 @@ set misses [slew_misses]
 set start_hold [worst_hold]
 puts [format "%s: %d data pins over %.0f ps, hold %.2f ps" $prefix [dict size $misses] $slew_limit $start_hold]
 set swapped {}
-dict for {pin driver} $misses {
-  set inst [$block findInst $driver]
+dict for {pin inst} $misses {
   set twin [slvt_twin $inst]
+  set driver [$inst getName]
   if {$twin eq "" || [dict exists $swapped $driver]} {
     continue
   }
+  puts "$prefix: $driver [[$inst getMaster] getName] to $twin for $pin"
   dict set swapped $driver [[$inst getMaster] getName]
   $inst swapMaster [$db findMaster $twin]
 }
 set misses [slew_misses]
 puts [format "%s: %d drivers swapped to SLVT, %d data pins over %.0f ps, hold %.2f ps" \
   $prefix [dict size $swapped] [dict size $misses] $slew_limit [worst_hold]]
-dict for {pin driver} $misses {
-  puts "$prefix: left over $pin, driven by $driver"
+dict for {pin inst} $misses {
+  puts "$prefix: left over $pin, driven by [$inst getName]"
 }
 report_worst_slack -max
 report_worst_slack -min
