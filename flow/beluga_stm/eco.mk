@@ -25,13 +25,16 @@ $(ECO_DIR)/eco_1.odb: $(ECO_DIR)/eco.sum $(BASE_DIR)/6_final.odb
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_1.odb
 	ECO_ROUND=2 $(ECO_RUN) $(FLOW)/eco.tcl > $(ECO_LOGS)/eco_2.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_2.log; exit 1)
 
-# The second round's router markers and last slew misses
+# The second round's router markers, then its last slew misses
 $(ECO_DIR)/5_clean.odb: $(ECO_DIR)/5_route.odb $(FLOW)/eco_clean.tcl
 	$(ECO_RUN) $(FLOW)/eco_clean.tcl > $(ECO_LOGS)/eco_clean.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_clean.log; exit 1)
 
+$(ECO_DIR)/5_slew.odb: $(ECO_DIR)/5_clean.odb $(FLOW)/eco_slew.tcl
+	$(ECO_RUN) $(FLOW)/eco_slew.tcl > $(ECO_LOGS)/eco_slew.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_slew.log; exit 1)
+
 # The base's finishing stage and stream write the hand-off views.
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_clean.odb
-	BUILD_DIR=$(ECO_DIR) FINISH_SOURCE=5_clean $(OPENROAD_RUN) $(FLOW)/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || (tail -20 $(ECO_LOGS)/finish.log; exit 1)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_slew.odb
+	BUILD_DIR=$(ECO_DIR) FINISH_SOURCE=5_slew $(OPENROAD_RUN) $(FLOW)/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || (tail -20 $(ECO_LOGS)/finish.log; exit 1)
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
 	$(FLOW)/stream.sh $(ECO_DIR) > $(ECO_LOGS)/stream.log 2>&1 || (tail -20 $(ECO_LOGS)/stream.log; exit 1)

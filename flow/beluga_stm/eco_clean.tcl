@@ -12,13 +12,10 @@ set prefix "eco clean"
 # iteration on, most of them shorts between long M6 nets that the first
 # round had buffered. Every net named in a marker loses its wires and is
 # routed again, global and detailed, a few times over. The nets over the
-# 90 ps slew limit were those shorted nets' detours and their drivers.
-# Each cell that drives a data pin over the limit then takes its SLVT
-# twin, which has the same outline and pins, so no cell or wire moves.
-# A scan flop may take its twin too: its clock pin and the tree stay.
-# The result is 5_clean.odb with its extraction.
+# 90 ps slew limit were those shorted nets' drivers, which the next
+# stage (eco_slew.tcl) swaps. The result is 5_clean.odb, written ahead of
+# extraction, which drops the router's patches, and its extraction.
 set clean_passes 3
-set slew_limit 90.0              ;# ps, the second stepping's data transition
 
 read_db $eco_dir/5_route.odb
 source $platform_dir/liberty_suppressions.tcl
@@ -82,74 +79,8 @@ if {![design_is_routed]} {
 }
 
 # EXTRACTION
+write_db $eco_dir/5_clean.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/5_clean.spef
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $eco_dir/5_clean.spef
-}
 
-# SLEW BY THRESHOLD SWAP
-# The SLVT twin of a logic cell or scan flop, or "" for a latch, a clock
-# gate, a cell already SLVT or one without a twin
-proc slvt_twin {inst} {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavor]} {
-    return ""
-  }
-  if {[regexp {^(DHL|DLL|ICG|TAPCELL|FILLER|DECAP|TIE)} $base]} {
-    return ""
-  }
-  set twin ${base}_ASAP7_75t_SL
-  if {[$::db findMaster $twin] eq "NULL"} {
-    return ""
-  }
-  return $twin
-}
-
-# The data pins over the limit at any corner, each with its net's driver
-proc slew_misses {} {
-  set misses {}
-  set file $::reports/eco_clean_slew.txt
-  report_check_types -max_slew -violators -no_line_splits > $file
-  set report [open $file]
-  set text [read $report]
-  close $report
-  foreach {-> name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-    set pin [get_pins $name]
-    if {[sta::is_clock $pin]} {
-      continue
-    }
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    dict set misses $name [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  }
-  return $misses
-}
-
-proc worst_hold {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
-
-set misses [slew_misses]
-set start_hold [worst_hold]
-puts [format "%s: %d data pins over %.0f ps, hold %.2f ps" $prefix [dict size $misses] $slew_limit $start_hold]
-set swapped {}
-dict for {pin inst} $misses {
-  set twin [slvt_twin $inst]
-  set driver [$inst getName]
-  if {$twin eq "" || [dict exists $swapped $driver]} {
-    continue
-  }
-  puts "$prefix: $driver [[$inst getMaster] getName] to $twin for $pin"
-  dict set swapped $driver [[$inst getMaster] getName]
-  $inst swapMaster [$db findMaster $twin]
-}
-set misses [slew_misses]
-puts [format "%s: %d drivers swapped to SLVT, %d data pins over %.0f ps, hold %.2f ps" \
-  $prefix [dict size $swapped] [dict size $misses] $slew_limit [worst_hold]]
-dict for {pin inst} $misses {
-  puts "$prefix: left over $pin, driven by [$inst getName]"
-}
-report_worst_slack -max
-report_worst_slack -min
-write_db $eco_dir/5_clean.odb
