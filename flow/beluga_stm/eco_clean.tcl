@@ -33,14 +33,29 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The nets named in a router report's markers
-proc marker_nets {file} {
+# The nets named in a router report's markers. A clock net keeps its
+# wires where a marker also names a signal net, which is rerouted in its
+# place, so that the frozen tree's insertion delay stays as built.
+proc marker_nets {file block} {
   set report [open $file]
   set text [read $report]
   close $report
   set nets {}
   foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    set signals {}
+    set clocks {}
     foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco clean: no net $name"
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clocks $name
+      } else {
+        lappend signals $name
+      }
+    }
+    foreach name [expr {[llength $signals] ? $signals : $clocks}] {
       dict set nets $name 1
     }
   }
@@ -52,7 +67,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 remove_fillers
 set markers $reports/eco_2_drt.rpt
 for {set pass 1} {$pass <= $clean_passes} {incr pass} {
-  set names [marker_nets $markers]
+  set names [marker_nets $markers $block]
   if {![llength $names]} {
     break
   }
@@ -60,9 +75,6 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "$prefix: no net $name"
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -71,7 +83,7 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   set markers $reports/eco_clean_${pass}_drt.rpt
   route_edited $block $markers "$prefix pass $pass" 3
 }
-set left [llength [marker_nets $markers]]
+set left [llength [marker_nets $markers $block]]
 puts "$prefix: $left nets in the markers of $markers"
 place_fill $vt_flavors
 if {![design_is_routed]} {
