@@ -93,4 +93,16 @@ dict for {pin inst} $misses {
 }
 report_worst_slack -max
 report_worst_slack -min
+# MACRO STATUS
+# Each round locks the placed cells around its legalization and frees
+# every locked one after it, so the rounds left the macros PLACED where the
+# base has them LOCKED. They take the base's status back; no macro moved.
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+    incr macros
+  }
+}
+puts "$prefix: $macros macros locked as in the base"
 write_db $eco_dir/5_slew.odb
