@@ -8,9 +8,10 @@ block. What the ports and registers do is in the Beluga-STM interface note, and
 the inside of the block is in the Beluga-STM specification.
 
 The base revision's figures below come from run signoff-r3 of commit 8b1b26c,
-which gave SIGNOFF PASS (see the run record "Release run signoff-r3"), and its
-views from ``make views`` on that run's build folder. The ECO revision's figures
-name their own run. A table that names no revision holds for both.
+and the ECO revision's from run eco-r3 on that base (commit 1877945). Both gave
+SIGNOFF PASS (see the run records "Release run signoff-r3" and "ECO run
+eco-r3"). The views of each were built by ``make views`` on that run's build
+folder. A table that names no revision holds for both.
 
 Views
 -----
@@ -96,7 +97,7 @@ Each model holds:
 
 The model keeps one clock to output, the longest. The layout's shortest clock to
 output lies up to 5.6% below it at SS, 5.1% at TT and 4.7% at FF in the base
-revision's views. The top must therefore derate the block's arcs early by 6% beyond
+revision's views, and 5.5%, 5.0% and 4.6% in the ECO revision's. The top must therefore derate the block's arcs early by 6% beyond
 its own OCV when it times hold, for example with
 ``set_timing_derate -early -cell_delay 0.89`` on the block's instance, because an
 instance's derate replaces the design's and 0.95 x 0.94 is about 0.89.
@@ -479,37 +480,55 @@ of the tree behind each pin.
 
    * - clock pin
      - corner
-     - mean arrival (ps)
-     - model, shortest to longest (ps)
+     - base: mean arrival (ps)
+     - base: model, shortest to longest (ps)
+     - ECO: mean arrival (ps)
+     - ECO: model, shortest to longest (ps)
    * - ``clk``
      - SS
      - 294.5
      - 258.9 to 320.2
+     - 297.8
+     - 262.7 to 325.7
    * - ``clk``
      - TT
      - 231.5
      - 205.0 to 254.5
+     - 234.6
+     - 208.4 to 259.1
    * - ``clk``
      - FF
      - 197.6
      - 175.3 to 218.5
+     - 200.4
+     - 178.6 to 222.7
    * - ``clk_axi``
      - SS
      - 281.3
      - 264.6 to 285.3
+     - 281.3
+     - 264.6 to 285.4
    * - ``clk_axi``
      - TT
+     - 212.5
+     - 201.2 to 219.0
      - 212.5
      - 201.2 to 219.0
    * - ``clk_axi``
      - FF
      - 173.6
      - 164.1 to 181.3
+     - 173.6
+     - 164.1 to 181.3
 
-The mean arrival is sign-off's figure in run signoff-r3, with the 5% derate and
-the BUFx4 driver of the functional constraints. The range is the rising edge in
-the base revision's models, without derate or driver. The specification limits
-insertion to 350 ps on ``clk`` and 420 ps on ``clk_axi``.
+The mean arrival is sign-off's figure in runs signoff-r3 and eco-r3, with the 5%
+derate and the BUFx4 driver of the functional constraints. The range is the
+rising edge in each revision's models, without derate or driver. The
+specification limits insertion to 350 ps on ``clk`` and 420 ps on ``clk_axi``;
+the largest insertion at SS (own clock check) is 343.8 ps in the base and 349.3
+ps in the ECO revision. The ECO keeps the tree's cells and wires, yet its ``clk``
+arrivals are 3 to 5 ps later (see the ECO run record), so the RX parser and TX
+engine balance to the figures of the revision that they are built with.
 
 Port budgets
 ------------
@@ -578,9 +597,10 @@ with them. Inside the block, M9 and M8 feed M7, M6 and M5 straps down to the M1 
 M2 followpins, and the macros are reached on M4 from the M5 straps.
 
 The static drop inside the block, fed at its M9 pins, was 1.70% on VDD and 2.11%
-on VSS in run signoff-r3 against the specification's 3%. Because the drops of the
-two levels add, the top's grid must keep its own drop up to the block's M9 pins
-within what remains of the 3%, 1.3% on VDD and 0.9% on VSS.
+on VSS in run signoff-r3 against the specification's 3%, and 1.74% and 2.15% in
+run eco-r3. Because the drops of the two levels add, the top's grid must keep its
+own drop up to the block's M9 pins within what remains of the 3% for the ECO
+revision, 1.2% on VDD and 0.8% on VSS.
 
 Resets
 ------
@@ -639,8 +659,10 @@ their synchronizers. Both are 0 in functional operation.
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, one clock domain a chain,
 stitched by location at placement and again along the clock tree once it is
 built, leaf by leaf, so the order of the flops in a chain follows the tree. The lengths are those of run signoff-r3 and change with
-each placement. The shift mode's worst setup slack in that run was +921.2 ps at
-SS, and its worst hold slack +2.1 ps at FF.
+each placement; the ECO revision keeps the base's chains. The shift mode's worst
+setup slack was +921.2 ps at SS in run signoff-r3 and +920.1 ps in run eco-r3,
+and its worst hold slack +2.1 ps and +2.2 ps at FF (the ECO's with 10 ps
+uncertainty).
 
 Macros
 ------
@@ -723,14 +745,30 @@ from the ECO revision's own folder.
    * - clock tree, macros, pins, outline
      - as built
      - unchanged
-   * - standard-cell instances added, resized or moved
+   * - standard-cell instances added, resized or moved (sign-off, against the
+       base)
      -
-     - at most 3%; not yet run on a closed base (a first round on the route-tree5
-       layout touched 1.67%)
-   * - hold-buffer area
-     - under 8% of cell area
-     - under 8% with the ECO's own; not yet run on a closed base (the first round
-       on route-tree5 added about 18 um2, 0.16 points)
+     - 993 added, 251 resized, 153 moved, 0 removed: 1.98% of the base's placed
+       cells (limit 3%)
+   * - hold buffers
+     - 3,965, 289.0 um2, 2.56% of the cell area
+     - 4,103, 299.2 um2, 2.63%: the ECO added 138 (10.2 um2), besides 855 slew
+       buffers
+   * - placed cells, cell area
+     - 70,694, 11,306 um2
+     - 71,687, 11,393 um2
+   * - hold slack, SS / TT / FF
+     - +15.6 / +7.6 / +2.1 ps (5 ps uncertainty)
+     - +18.7 / +8.5 / +2.2 ps (10 ps uncertainty)
+   * - setup slack, SS
+     - +39.9 ps
+     - +36.6 ps
+   * - worst data slew, SS
+     - 113.9 ps (limit 120)
+     - 89.7 ps (limit 90)
+   * - sign-off run
+     - signoff-r3: SIGNOFF PASS
+     - eco-r3: SIGNOFF PASS
    * - views
      - ``build/views/base``
      - ``build/views/eco``
@@ -741,45 +779,68 @@ from the ECO revision's own folder.
 Check results
 -------------
 
-``make views`` and ``make views-bad`` ran on the routed database of run
-signoff-d24 (``VIEW_SOURCE`` set to that run's build folder). Every check passed
-on the good views and failed on both bad ones:
+``make views`` and ``make views-bad`` ran on the build folder of runs signoff-r3
+(base) and eco-r3 (ECO). Every check passed on the good views and failed on both
+bad ones:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - SS
-     - TT
-     - FF
+     - base SS
+     - base TT
+     - base FF
+     - ECO SS
+     - ECO TT
+     - ECO FF
    * - LEF: 796 pins, 212.112 x 164.160 um
      - pass
+     -
+     -
      - pass
-     - pass
+     -
+     -
    * - Liberty: figures compared
      - 2,824
      - 2,824
      - 2,824
+     - 2,824
+     - 2,824
+     - 2,824
    * - worst difference in setup, hold and longest clock to output (ps)
-     - 0.66
-     - 0.62
-     - 0.63
+     - 0.59
+     - 0.56
+     - 0.57
+     - 0.59
+     - 0.56
+     - 0.58
    * - shortest clock to output below the model
-     - 5.2%
-     - 4.8%
-     - 4.4%
+     - 5.6%
+     - 5.1%
+     - 4.7%
+     - 5.5%
+     - 5.0%
+     - 4.6%
    * - LEF with ``clk`` moved and the outline cut
+     - fails on both faults
+     -
+     -
      - fails on both faults
      -
      -
    * - SS model checked as the FF one
      -
      -
-     - fails, 2,819 figures off, worst 246.2 ps
+     - fails, 2,824 figures off, worst 282.7 ps
+     -
+     -
+     - fails, 2,824 figures off, worst 283.5 ps
+
+The pin tables of the two revisions, as ``make views`` writes them, are
+identical.
 
 Not run or not checked:
 
-* The ECO revision's views, because its database does not exist yet.
 * A Liberty model of the shift mode. The models are of the functional mode only,
   and the top times scan shift with the shift SDC on the block's netlist and SPEF.
 * The GDS, the netlist and the SPEF are copies of the revision's files, and the

@@ -570,6 +570,12 @@ signal net again from its guides. ``make eco-headroom`` itself has not yet
 run on the signoff-r3 database; the figures above are the ECO stage's own
 reports of its start and repair.
 
+The finished ECO, run eco-r3 (see the run record "ECO run eco-r3"), took two
+rounds, a clean-up of the router's markers and a threshold swap of five slew
+drivers. Sign-off counts 993 cells added, 251 resized and 153 moved, 1.98% of
+the placed cells, and the ECO's 138 hold buffers add 10.2 um2, taking the hold
+buffers from 2.56% to 2.63% of the cell area.
+
 Sizes
 -----
 

@@ -185,3 +185,14 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 70,694
      - 11,306
      - ``signoff_r3.rst``
+   * - eco-r3
+     - 5bc2474 (rounds), fba1195 (clean-up, slew swap)
+     - ECO revision on signoff-r3, GDS, sign-off: SIGNOFF PASS
+     - +36.6
+     - 0
+     - +2.2 (FF, 10 ps uncertainty)
+     - none
+     - none after the clean-up (752 markers after round 2)
+     - 71,687
+     - 11,393
+     - ``eco_r3.rst``
