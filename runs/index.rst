@@ -196,3 +196,14 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 71,687
      - 11,393
      - ``eco_r3.rst``
+   * - release-r3
+     - 1877945
+     - ``make signoff SIGNOFF_FLAGS=--release``: both revisions SIGNOFF PASS, views checked
+     - +39.9 / +36.6
+     - 0
+     - +2.1 / +2.2 (FF)
+     - none
+     - none
+     - 70,694 / 71,687
+     - 11,306 / 11,393
+     - ``release_1_0.rst``

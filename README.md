@@ -15,6 +15,13 @@ unexpected list green, the rest of the ordering unit purple, intake red, counter
 brown, TX queue pink, registers olive, port, clock and repair buffers grey,
 macros dark grey.
 
+**Release 1.0, commit 1877945.** One `make signoff SIGNOFF_FLAGS=--release`
+at that commit (run release-r3, `runs/release_1_0.rst`) gave SIGNOFF PASS with
+the release bars for both revisions and passed every own check of both. The
+make found every stage and both revisions' views (with their passed checks)
+already built in the same build folder by runs signoff-r3 and eco-r3 and by
+`make views` for each, and rebuilt none.
+
 ## Targets and results
 
 Figures come from the runs named; `runs/index.rst` has the table of runs and a
@@ -22,32 +29,35 @@ record of each. The base revision's figures come from run signoff-r3
 (`runs/signoff_r3.rst`): `make signoff` in a clone that began with an empty
 build folder, flow files of commit 8f8d764 (unchanged up to 8b1b26c), stages
 from the clock tree on run again after two failed attempts (signoff-r1,
-signoff-r2, `runs/signoff_r1_r2.rst`). Its verdict is **SIGNOFF PASS** for
-`beluga_stm`. The bench figures are sign-off's, on the RTL of the freeze
-(40a1220).
+signoff-r2, `runs/signoff_r1_r2.rst`). The ECO revision's come from run eco-r3
+(`runs/eco_r3.rst`): `make eco` and `make eco-signoff` on that base in the same
+build folder, flow files of commit fba1195. Each revision's verdict is
+**SIGNOFF PASS** (`beluga_stm` and `beluga_stm_eco`). The bench figures are
+sign-off's, on the RTL of the freeze (40a1220), which both revisions share.
 
-| target | limit | base, signoff-r3 | ECO revision |
+| target | limit | base, signoff-r3 | ECO revision, eco-r3 |
 |---|---|---|---|
-| window hit rate, `bench_window_gbps` | at least 800 Gb/s | 806.5 | not run |
-| coverage, lines and branches | at least 90% | 99.6%, 99.0% | |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | |
-| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | |
-| equivalence, RTL, gate simulation | pass | pass | |
-| setup, extracted, SS | no negative slack | +39.9 ps | |
-| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +15.6 ps SS, +7.6 ps TT, +2.1 ps FF | |
-| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over; register clock pins 42.5 ps | |
-| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 343.8 ps, 306.9 ps | |
-| skew | 80 ps | clk 56.0 ps SS, 45.6 ps TT, 40.2 ps FF; clk_axi 15.9 ps | |
-| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.5 ps FF | |
-| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | |
-| die | 33,900 to 35,700 um2, aspect 1.27 to 1.33 | 34,820 um2, 1.29 | |
-| SLVT share | at most 28% | 3.0% | |
-| hold buffers | under 8% of cell area | 2.56% (3,965 cells) | |
-| DRC, LVS, routing | no marker | pass, no marker | |
-| static IR drop | at most 3% | 2.1% | |
-| power, TT, test=workload | | 73.5 mW | |
-| scan flush, 16 chains | every flop once | pass (15,792 flops) | |
-| touched cells | at most 3% | | not run to the end |
+| window hit rate, `bench_window_gbps` | at least 800 Gb/s | 806.5 | 806.5 |
+| coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.0% |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | 71,687 |
+| equivalence, RTL, gate simulation | pass | pass | pass (against the base's synthesized netlist and the unchanged RTL) |
+| setup, extracted, SS | no negative slack | +39.9 ps | +36.6 ps |
+| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +15.6 ps SS, +7.6 ps TT, +2.1 ps FF | +18.7 ps SS, +8.5 ps TT, +2.2 ps FF |
+| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over (worst data 113.9 ps SS); register clock pins 42.5 ps | no pin over (worst data 89.7 ps SS); register clock pins 52.5 ps |
+| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 343.8 ps, 306.9 ps | 349.3 ps, 307.0 ps |
+| skew | 80 ps | clk 56.0 ps SS, 45.6 ps TT, 40.2 ps FF; clk_axi 15.9 ps | clk 57.9 ps SS, 46.9 ps TT, 41.1 ps FF; clk_axi 16.0 ps |
+| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.5 ps FF | 71.6 ps SS, 64.3 ps TT, 62.4 ps FF |
+| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | 59.1% routed |
+| die | 33,900 to 35,700 um2, aspect 1.27 to 1.33 | 34,820 um2, 1.29 | unchanged |
+| SLVT share | at most 28% | 3.0% | 3.3% |
+| hold buffers | under 8% of cell area | 2.56% (3,965 cells, 289.0 um2) | 2.63% (4,103 cells, 299.2 um2; 138 added, 10.2 um2) |
+| DRC, LVS, routing | no marker | pass, no marker | pass, no marker |
+| static IR drop | at most 3% | 2.1% | 2.2% |
+| power, TT, test=workload | | 73.5 mW | 73.5 mW |
+| scan flush, 16 chains | every flop once | pass (15,792 flops) | pass |
+| touched cells | at most 3% | | 1.98%: 993 added, 251 resized, 153 moved, 0 removed |
+| frozen pins, tree, logic, macros | unchanged | | pass (sign-off's frozen check and the own macro check) |
 
 ## Status
 
@@ -64,17 +74,23 @@ Closed:
   restitch along it, the post-route repair, clean-up and threshold swap are
   described in `runs/cts_balance.rst`, `runs/scan_reorder.rst`,
   `runs/route_repair.rst` and `runs/signoff_r1_r2.rst`.
+- The ECO revision (hold uncertainty 10 ps, data transition 90 ps): SIGNOFF PASS
+  in run eco-r3 with every own check passing (clocks, cell mix and hold buffers,
+  frozen macros, scan flush). Two scripted rounds, a clean-up of the router's
+  markers and a threshold swap of five slew drivers (`runs/eco_r3.rst`).
+- The hand-off views of both revisions, built and checked by `make views`, and
+  the integration notes (`doc/integration.rst`) with both revisions' figures.
 
 Open:
-- The ECO revision (hold uncertainty 10 ps, data transition 90 ps) is not signed
-  off. Its stage started on the signoff-r3 database (`make eco`): at the start
-  889 data pins were over 90 ps; its first round added 864 cells and resized 240
-  (1.56% of the placed cells) and left 10 data pins over, then stopped on
-  DRT-1231 and is routing every signal net again. No figure of a finished ECO
-  layout exists yet.
-- The hand-off views of the signoff-r3 base and of the ECO revision have not
-  been built; `doc/integration.rst` still gives signoff-d24's views and figures.
-- Release 1.0 is not marked: it needs both revisions signed off and the views.
+- Release 1.0 stands on a `make signoff` that found every stage built (run
+  release-r3); no rebuild of the release commit from an empty build folder has
+  run.
+- The ECO revision's `clk` insertion at SS is 349.3 ps against 350 ps, and its
+  worst data slew at SS 89.7 ps against 90 ps: both pass with under 1 ps to
+  spare. Why the insertion rose 5.5 ps over the base, with the tree's cells and
+  wires kept, was not traced.
+- Each ECO round stopped on DRT-1231 and rerouted every signal net; a
+  rerouting of only the touched nets has not succeeded on this layout.
 - Two mutants survive (18 and 106). Both change nothing at the ports, as
   `runs/bench.rst` explains, and no test answers them.
 
@@ -93,7 +109,7 @@ rumur (Debian package).
 | `make finish` | clock tree, routing, fill and the GDS |
 | `make signoff` | the whole flow from a clean build folder, the sign-off run and the project's own checks of the base, then the ECO revision with its own sign-off and checks, then the views of both revisions (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each part runs, and the target fails if any part failed |
 | `make signoff-base` | the base revision alone: flow, sign-off and own checks |
-| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/`, and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks and the frozen-macro check |
+| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/` (two rounds, clean-up, slew swap, finish), and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks and the frozen-macro check; `make eco-checks-bad` shows the macro check failing on a bad layout |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of one revision into `build/views/base/` (for the ECO: `VIEW_SOURCE=build/beluga_stm_eco VIEW_OUT=build/views/eco VIEW_CONSTRAINTS=constraints/eco_%.sdc`), each checked against the layout |
 | `make checks-bad` | each own check of the routed layout on a bad input, which it must fail |
 | `make route-units-image` | the routed layout with each unit in its colour (`runs/beluga_stm_route_units.png`) |
