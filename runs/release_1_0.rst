@@ -8,7 +8,7 @@ hash had changed), so it built nothing and ran, in order: the base's sign-off
 with the release bars and its own checks, and the ECO revision's sign-off with
 the release bars and its own checks. The views of both revisions and their
 checks' pass files were up to date, from ``make views`` on each revision
-earlier in the session (base 20:57 to 21:10, ECO 00:11 to 00:40), so the views
+earlier in the session (base 20:57 to 21:07, ECO 00:11 to 00:30), so the views
 step printed those checks' results without running them again. Every part
 passed and make ended without error.
 
