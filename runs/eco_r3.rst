@@ -188,6 +188,9 @@ Weaknesses
 * Each round stopped on DRT-1231 on a scan-enable pin and rerouted every signal
   net (about 50 minutes a round), and the full reroute stalled with markers
   that only the clean-up removed.
-* ``eco_clean.tcl`` repeats the loading lines of ``eco.tcl`` and the wire
-  removal of ``route_clean.tcl``; both of those scripts are inputs of signed-off
-  stages and were left unchanged.
+* ``eco_clean.tcl`` and ``eco_slew.tcl`` repeat the loading lines of
+  ``eco.tcl`` and of each other (``duplicates`` lists the three pairs), and
+  ``eco_clean.tcl`` the wire removal of ``route_clean.tcl``. ``eco.tcl`` and
+  ``route_clean.tcl`` are inputs of signed-off stages and were left unchanged.
+* The clean-up and slew stages are redone when their scripts' dates change
+  (``eco.mk``), not their content as every other stage is.

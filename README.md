@@ -91,6 +91,9 @@ Open:
   wires kept, was not traced.
 - Each ECO round stopped on DRT-1231 and rerouted every signal net; a
   rerouting of only the touched nets has not succeeded on this layout.
+- The ECO's clean-up and slew stages are redone by their scripts' dates, not by
+  content hashes as the other stages are, and repeat loading lines of the
+  round script (`runs/eco_r3.rst`, Weaknesses).
 - Two mutants survive (18 and 106). Both change nothing at the ports, as
   `runs/bench.rst` explains, and no test answers them.
 
