@@ -526,9 +526,10 @@ derate and the BUFx4 driver of the functional constraints. The range is the
 rising edge in each revision's models, without derate or driver. The
 specification limits insertion to 350 ps on ``clk`` and 420 ps on ``clk_axi``;
 the largest insertion at SS (own clock check) is 343.8 ps in the base and 349.3
-ps in the ECO revision. The ECO keeps the tree's cells and wires, yet its ``clk``
-arrivals are 3 to 5 ps later (see the ECO run record), so the RX parser and TX
-engine balance to the figures of the revision that they are built with.
+ps in the ECO revision. The ECO keeps the tree's cells, but the router changed
+the wires of some of its nets, and its ``clk`` arrivals are 3 to 5 ps later
+(see the ECO run record), so the RX parser and TX engine balance to the figures
+of the revision that they are built with.
 
 Port budgets
 ------------

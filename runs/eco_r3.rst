@@ -179,11 +179,14 @@ Weaknesses
 ----------
 
 * ``clk`` insertion at SS rose 5.5 ps to 349.3 ps, 0.7 ps under the 350 ps
-  limit, and the models' clock tree paths rose 3.3 to 5.5 ps at every corner,
-  although the tree's cells and the wires of its nets were kept through both
-  rounds. The clean-up rerouted clock nets only where a marker named no signal
-  net. The cause was not traced; the change in neighbouring wires, and so in
-  the extracted capacitance of the clock nets, is the likely one.
+  limit, and the models' clock tree paths rose 3.3 to 5.5 ps at every corner.
+  The tree's cells are the base's and the rounds destroyed no clock net's wires;
+  the clean-up rerouted clock nets only where a marker named no signal net. Yet
+  a comparison of the two revisions' DEF files (the ROUTED text of each net
+  typed CLOCK) finds 150 of the 2,272 clock nets with other wires in the ECO:
+  the detailed router also reroutes kept wires next to the nets it routes.
+  Which of those changes, or of the extracted coupling to new neighbours,
+  makes the 5.5 ps was not traced.
 * The worst data slew at SS is 89.7 ps against the 90 ps limit.
 * Each round stopped on DRT-1231 on a scan-enable pin and rerouted every signal
   net (about 50 minutes a round), and the full reroute stalled with markers

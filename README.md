@@ -87,8 +87,9 @@ Open:
   run.
 - The ECO revision's `clk` insertion at SS is 349.3 ps against 350 ps, and its
   worst data slew at SS 89.7 ps against 90 ps: both pass with under 1 ps to
-  spare. Why the insertion rose 5.5 ps over the base, with the tree's cells and
-  wires kept, was not traced.
+  spare. The tree's cells are the base's, but the router changed the wires of
+  150 of its 2,272 nets while it routed the rounds' nets; which change makes
+  the 5.5 ps rise in insertion was not traced.
 - Each ECO round stopped on DRT-1231 and rerouted every signal net; a
   rerouting of only the touched nets has not succeeded on this layout.
 - The ECO's clean-up and slew stages are redone by their scripts' dates, not by
