@@ -37,3 +37,34 @@ Not done: a rebuild of commit 1877945 from an empty build folder. The base's
 stages were built in run signoff-r3 (synthesis to placement at ecb6f8d, the rest
 at 8f8d764 to 8b1b26c) and the ECO's in run eco-r3 (rounds at 5bc2474, clean-up
 and slew stage at fba1195). No flow input has changed since those commits.
+
+Correction: release 1.0 does not rebuild from its checkout
+----------------------------------------------------------
+
+``make signoff NUM_THREADS=14 SIGNOFF_FLAGS=--release`` on a clean clone of
+54734f8, whose flow files are those of 1877945, with a build folder that
+began empty, gave:
+
+- ``beluga_stm``: SIGNOFF PASS, 29 passed, the record check passed, every own
+  check passed (setup +34.9 ps at SS, hold +3.7 ps, ``clk`` insertion 345.2 ps
+  at SS, skew 57.6 ps, floorplan 53.6%, hold buffers 2.56%).
+- ``beluga_stm_eco``: SIGNOFF FAIL, 28 passed. ``electrical``:
+  ``slew/func/SS`` and ``slew/shift/SS``, four pins over 90 ps, worst
+  ``_85112_/A1`` and ``place20381/A`` at 97.9 ps. ``record``: ``touched_pct``
+  1.8276 against 1.9761 recorded. The own clock check failed on ``clk``
+  insertion, 350.3 ps at SS in both modes. Hold at FF was +0.8 ps. Sign-off
+  counted 889 cells added, 251 resized, 152 moved and 53,720 nets rerouted.
+- The views of both revisions were built and their checks passed; make ended
+  with the ECO sign-off's error. The whole run took 213 minutes, the base's
+  flow and sign-off about 67 of them.
+
+So SIGNOFF PASS of the ECO revision held only for the build folder of runs
+signoff-r3 and eco-r3. The cause is in the ECO flow: each round stopped on a
+pin without an access point (DRT-1231) and then routed every signal net
+again, so the result depends on the thread count (not among a stage's
+inputs; signoff-r3 and eco-r3 mixed stages built at 8, 10 and 12 threads) and
+on the router's course. ``signoff/pending`` lists the three failing sign-off
+items. Run rebuild-r1, the same command on a clean clone of 54734f8 in an
+empty build folder on this machine, started at 05:12 to give this project's
+own figures for the correction; its record replaces the figures above once
+it ends.

@@ -15,12 +15,24 @@ unexpected list green, the rest of the ordering unit purple, intake red, counter
 brown, TX queue pink, registers olive, port, clock and repair buffers grey,
 macros dark grey.
 
-**Release 1.0, commit 1877945.** One `make signoff SIGNOFF_FLAGS=--release`
-at that commit (run release-r3, `runs/release_1_0.rst`) gave SIGNOFF PASS with
-the release bars for both revisions and passed every own check of both. The
-make found every stage and both revisions' views (with their passed checks)
-already built in the same build folder by runs signoff-r3 and eco-r3 and by
-`make views` for each, and rebuilt none.
+**Release 1.0, commit 1877945, is withdrawn for its ECO revision.** One
+`make signoff SIGNOFF_FLAGS=--release` at that commit (run release-r3,
+`runs/release_1_0.rst`) gave SIGNOFF PASS with the release bars for both
+revisions, but only because make found every stage already built in the build
+folder of runs signoff-r3 and eco-r3 and rebuilt none. The release does not
+rebuild from its own checkout: `make signoff NUM_THREADS=14
+SIGNOFF_FLAGS=--release` on a clean clone of 54734f8 (the same flow files),
+with a build folder that began empty, gave SIGNOFF PASS for the base
+`beluga_stm` and SIGNOFF FAIL for `beluga_stm_eco`: four data pins over the
+90 ps slew limit at SS (worst 97.9 ps), a touched share of 1.83% against the
+1.98% recorded, and `clk` insertion 350.3 ps at SS over the 350 ps limit in
+the own clock check. The ECO's rounds route every signal net again after a
+stop of the router (DRT-1231), so their result follows the thread count and
+the machine, and the stages of runs signoff-r3 and eco-r3 were built at 8, 10
+and 12 threads. Run rebuild-r1 repeats that clean rebuild at 14 threads
+(`runs/release_1_0.rst`, Correction). `signoff/pending` lists the ECO
+revision's failing items until a release with an incremental ECO closes them.
+The base revision's SIGNOFF PASS stands.
 
 ## Targets and results
 
@@ -82,9 +94,9 @@ Closed:
   the integration notes (`doc/integration.rst`) with both revisions' figures.
 
 Open:
-- Release 1.0 stands on a `make signoff` that found every stage built (run
-  release-r3); no rebuild of the release commit from an empty build folder has
-  run.
+- Release 1.0's ECO revision fails sign-off when rebuilt from an empty build
+  folder (slew at SS, the record's touched share) and its own clock check
+  (`clk` insertion 350.3 ps at SS); `signoff/pending` lists the sign-off items.
 - The ECO revision's `clk` insertion at SS is 349.3 ps against 350 ps, and its
   worst data slew at SS 89.7 ps against 90 ps: both pass with under 1 ps to
   spare. The tree's cells are the base's, but the router changed the wires of
