@@ -1,5 +1,8 @@
 DESIGN ?= beluga_stm
-NUM_THREADS ?= 8
+# The thread count of every stage that routes or repairs: a stage's result
+# depends on it, so it is among each stage's inputs below, and the release
+# runs at this count.
+NUM_THREADS ?= 14
 WINDOW_DEPTH ?=
 PYTHON ?= python3
 YOSYS ?= yosys
@@ -36,27 +39,28 @@ finish: $(BUILD)/6_final.gds
 # Each stage hashes its scripts, settings and the previous stage's hash. A
 # stage is redone when that hash changes, whatever the files' dates.
 COMMON_INPUTS := flow/lib/platform.tcl $(FLOW)/setup.tcl
+THREADS := threads=$(NUM_THREADS)
 
 $(BUILD)/synth.sum: FORCE
-	@flow/lib/stage_hash.sh $@ "depth=$(WINDOW_DEPTH)" $(COMMON_INPUTS) $(FLOW)/synth.tcl $(RTL_FILES)
+	@flow/lib/stage_hash.sh $@ "depth=$(WINDOW_DEPTH) $(THREADS)" $(COMMON_INPUTS) $(FLOW)/synth.tcl $(RTL_FILES)
 
 $(BUILD)/scan.sum: $(BUILD)/synth.sum FORCE
-	@flow/lib/stage_hash.sh $@ "" $(COMMON_INPUTS) $(FLOW)/scan.tcl $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/scan.tcl $<
 
 $(BUILD)/floorplan.sum: $(BUILD)/scan.sum FORCE
-	@flow/lib/stage_hash.sh $@ "" $(COMMON_INPUTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl constraints/func.sdc $<
 
 $(BUILD)/place.sum: $(BUILD)/floorplan.sum FORCE
-	@flow/lib/stage_hash.sh $@ "" $(COMMON_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl constraints/func.sdc $<
 
 $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
-	@flow/lib/stage_hash.sh $@ "" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl constraints/func.sdc $<
 
 $(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
-	@flow/lib/stage_hash.sh $@ "" $(COMMON_INPUTS) $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/route_repair.tcl flow/lib/layout_edit.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/route_repair.tcl flow/lib/layout_edit.tcl constraints/func.sdc $<
 
 $(BUILD)/finish.sum: $(BUILD)/route.sum FORCE
-	@flow/lib/stage_hash.sh $@ "" $(COMMON_INPUTS) flow/lib/layout_edit.tcl $(FLOW)/route_clean.tcl $(FLOW)/route_vt.tcl $(FLOW)/finish.tcl $(FLOW)/stream.sh constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) flow/lib/layout_edit.tcl $(FLOW)/route_clean.tcl $(FLOW)/route_vt.tcl $(FLOW)/finish.tcl $(FLOW)/stream.sh constraints/func.sdc $<
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.sum

@@ -507,6 +507,11 @@ figure. Each margin and its reason:
      - hold 2 ps, slew 5%
      - it times its own extraction, which matched sign-off on signoff-d24; the
        margin covers the reroute of the nets that it changes
+   * - ECO rounds and their threshold swap
+     - hold 5 ps over the 10 ps uncertainty, slew 10% under 90 ps (81 ps)
+     - each round times its own extraction, and sign-off's extraction of the
+       final layout differs from it; the final worst data slew and hold keep
+       that room for the extraction of the next stepping
 
 The second stepping (hold uncertainty 10 ps, data transition 90 ps) is met by
 the ECO revision on the routed base, not by these margins. Its room is the

@@ -13,27 +13,44 @@ ECO_RUN := BASE_DIR=$(BASE_DIR) ECO_DIR=$(ECO_DIR) $(OPENROAD_RUN)
 
 eco: $(ECO_DIR)/6_final.gds
 
+# STAGE INPUTS
+# As in the base flow, each stage hashes its scripts, settings, the thread
+# count and the previous stage's hash, and is redone when that hash
+# changes, whatever the files' dates. The rounds hash the base layout.
+ECO_COMMON := $(COMMON_INPUTS) flow/lib/layout_edit.tcl flow/lib/eco_edit.tcl
+
 $(ECO_DIR)/eco.sum: FORCE
-	@flow/lib/stage_hash.sh $@ "" $(COMMON_INPUTS) flow/lib/layout_edit.tcl $(FLOW)/eco.tcl $(FLOW)/finish.tcl $(FLOW)/stream.sh \
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco.tcl \
 	  constraints/eco_func.sdc constraints/func.sdc $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.spef
 
+$(ECO_DIR)/eco_clean.sum: $(ECO_DIR)/eco.sum FORCE
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco_clean.tcl constraints/eco_func.sdc $<
+
+$(ECO_DIR)/eco_slew.sum: $(ECO_DIR)/eco_clean.sum FORCE
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco_slew.tcl constraints/eco_func.sdc $<
+
+$(ECO_DIR)/eco_finish.sum: $(ECO_DIR)/eco_slew.sum FORCE
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/finish.tcl $(FLOW)/stream.sh $<
+
+# STAGES
 # Two rounds: the second mends what the first left on its own extraction.
 $(ECO_DIR)/eco_1.odb: $(ECO_DIR)/eco.sum $(BASE_DIR)/6_final.odb
 	@mkdir -p $(ECO_LOGS)
 	ECO_ROUND=1 $(ECO_RUN) $(FLOW)/eco.tcl > $(ECO_LOGS)/eco_1.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_1.log; exit 1)
 
-$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_1.odb
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco.sum $(ECO_DIR)/eco_1.odb
 	ECO_ROUND=2 $(ECO_RUN) $(FLOW)/eco.tcl > $(ECO_LOGS)/eco_2.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_2.log; exit 1)
 
-# The second round's router markers, then its last slew misses
-$(ECO_DIR)/5_clean.odb: $(ECO_DIR)/5_route.odb $(FLOW)/eco_clean.tcl
+# The second round's router markers, then the threshold swap of its last
+# slew drivers
+$(ECO_DIR)/5_clean.odb: $(ECO_DIR)/eco_clean.sum $(ECO_DIR)/5_route.odb
 	$(ECO_RUN) $(FLOW)/eco_clean.tcl > $(ECO_LOGS)/eco_clean.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_clean.log; exit 1)
 
-$(ECO_DIR)/5_slew.odb: $(ECO_DIR)/5_clean.odb $(FLOW)/eco_slew.tcl
+$(ECO_DIR)/5_slew.odb: $(ECO_DIR)/eco_slew.sum $(ECO_DIR)/5_clean.odb
 	$(ECO_RUN) $(FLOW)/eco_slew.tcl > $(ECO_LOGS)/eco_slew.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_slew.log; exit 1)
 
 # The base's finishing stage and stream write the hand-off views.
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_slew.odb
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_finish.sum $(ECO_DIR)/5_slew.odb
 	BUILD_DIR=$(ECO_DIR) FINISH_SOURCE=5_slew $(OPENROAD_RUN) $(FLOW)/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || (tail -20 $(ECO_LOGS)/finish.log; exit 1)
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
@@ -61,11 +78,15 @@ eco-signoff: $(ECO_DIR)/6_final.gds
 	MACRO_START_DB=$(BASE_DIR)/6_final.odb MACRO_DB=$(ECO_DIR)/6_final.odb \
 	  $(OPENROAD_RUN) scripts/check_macros_frozen.tcl > $(ECO_CHECKS)/macros.log 2>&1 || status=1; \
 	grep -E "^(FAIL|PASS|macros)" $(ECO_CHECKS)/macros.log; \
+	METAL_BASE_DB=$(BASE_DIR)/6_final.odb METAL_ECO_DB=$(ECO_DIR)/6_final.odb METAL_LIST=$(ECO_CHECKS)/metal_list.txt \
+	  $(OPENROAD_RUN) scripts/check_eco_metal.tcl > $(ECO_CHECKS)/metal.log 2>&1 || status=1; \
+	grep -E "^(FAIL|PASS|metal|cells)" $(ECO_CHECKS)/metal.log | head -20; \
 	scripts/scan_shift.sh $(ECO_DIR)/final.v $(ECO_CHECKS)/scan_shift || status=1; \
 	exit $$status
 
 # The frozen macro check must fail on an ECO layout with a moved and a
-# mirrored macro.
+# mirrored macro, and the clock-wire check on one with a clock net's wire
+# changed.
 eco-checks-bad: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)
 	GOOD_DB=$< BAD_DB=$(ECO_CHECKS)/macro_moved.odb $(OPENROAD_RUN) tests/cases/eco_macro_moved.tcl > $(ECO_CHECKS)/macro_moved.log 2>&1
@@ -73,3 +94,8 @@ eco-checks-bad: $(ECO_DIR)/6_final.odb
 	  $(OPENROAD_RUN) scripts/check_macros_frozen.tcl > $(ECO_CHECKS)/macro_moved_check.log 2>&1; then \
 	  echo "check_macros_frozen passed a layout with a moved macro"; exit 1; fi
 	@grep "^FAIL" $(ECO_CHECKS)/macro_moved_check.log
+	GOOD_DB=$< BAD_DB=$(ECO_CHECKS)/clock_wire_changed.odb $(OPENROAD_RUN) tests/cases/eco_clock_wire_changed.tcl > $(ECO_CHECKS)/clock_wire_changed.log 2>&1
+	@if METAL_BASE_DB=$(BASE_DIR)/6_final.odb METAL_ECO_DB=$(ECO_CHECKS)/clock_wire_changed.odb \
+	  $(OPENROAD_RUN) scripts/check_eco_metal.tcl > $(ECO_CHECKS)/clock_wire_changed_check.log 2>&1; then \
+	  echo "check_eco_metal passed a layout with a changed clock wire"; exit 1; fi
+	@grep "^FAIL" $(ECO_CHECKS)/clock_wire_changed_check.log

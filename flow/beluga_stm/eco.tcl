@@ -1,5 +1,6 @@
 source flow/beluga_stm/setup.tcl
 source flow/lib/layout_edit.tcl
+source flow/lib/eco_edit.tcl
 set_thread_count $num_threads
 set base_dir [setting BASE_DIR build/beluga_stm]
 set eco_dir [setting ECO_DIR build/beluga_stm_eco]
@@ -24,30 +25,24 @@ if {$round == 1} {
 set prefix "eco round $round"
 
 # ECO SETTINGS
-set hold_margin 3                ;# ps, the extraction of the base layout is within this of sign-off
-set slew_margin 10               ;# percent, for reroutes around the locked cells
+# The margins are the plan's for the ECO (Beluga-STM implementation plan,
+# "Flow margins"): the round repairs against its own extraction, and
+# sign-off's extraction of the final layout differs from it by a few ps and
+# percent, so the round aims below the second stepping's limits.
+set hold_margin 5                ;# ps of hold slack over the 10 ps uncertainty
+set slew_margin 10               ;# percent under the 90 ps data transition
 set hold_buffer_percent 2        ;# of all instances, within the touch budget
 set leftover_cell BUFx2_ASAP7_75t_R
 set leftover_passes 4
 set route_adjustment 0.25
+set route_attempts 4             ;# a stop on a pin without access point, handled
 
 # LOAD
-read_db $start_db
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach liberty [platform_liberty $corner $vt_flavors $macro_masters] {
-    read_liberty -corner $corner $liberty
-  }
-}
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_sdc_strict constraints/eco_$mode.sdc
-set_propagated_clock [all_clocks]
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $start_spef
-}
+eco_load $start_db constraints/eco_$mode.sdc $start_spef
 set_dont_use $layout_dont_use
+# The clock tree's sinks keep their masters: a flop that took another
+# size would move its clock pin off the tree's frozen wires.
+set_dont_use {SDFH* DFFH* DFFL* ASYNC_DFFH*}
 set block [ord::get_db_block]
 
 # Worst slacks and slew violators at one stage of the round. Returns the
@@ -74,15 +69,6 @@ proc report_round {stage} {
 }
 set start_slew [report_round start]
 
-# A round that starts clean passes its database on unchanged.
-set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$start_hold >= 0 && $start_slew == 0} {
-  puts "$prefix: nothing to repair"
-  write_db $eco_dir/$result.odb
-  file copy -force $start_spef $eco_dir/$result.spef
-  exit 0
-}
-
 # The test controls are freed for the repair, as in the base flow, so that
 # the scan paths are repaired with the functional ones.
 foreach {port value} $test_controls {
@@ -94,9 +80,11 @@ foreach {port value} $test_controls {
 # the cells that this round adds or resizes.
 remove_fillers
 set before [cell_snapshot $block]
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
   }
 }
 
@@ -138,9 +126,8 @@ report_round repair
 
 # LEGALIZE
 # A resized cell may have grown into its neighbour, so it is freed too.
-# The cells that move keep one site from every neighbour, since a cell
-# that abuts a routed flop can take the access point of its scan enable
-# pin, on which the detailed route then stops (DRT-1231).
+# The cells that move keep one site from every neighbour, which leaves the
+# router room at their pins and at their neighbours'.
 set free {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,8 +145,11 @@ if {"NULL" in $free_cells || "" in $free_cells} {
 set_placement_padding -instances $free_cells -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $free_cells -left 0 -right 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+# Only the cells locked here are freed again; the macros stay LOCKED as in
+# the base.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -170,40 +160,61 @@ check_placement -verbose
 puts [format "%s: %d cells added, %d resized, %d moved, %d removed, %d nets to reroute" \
   $prefix $added $resized $moved $removed [dict size $touched_nets]]
 
+# A round that changes nothing passes its database on unchanged, with the
+# router markers of the layout it starts from (none for the base).
+if {$added + $resized + $moved + $removed == 0} {
+  puts "$prefix: nothing changed"
+  place_fill $vt_flavors
+  write_db $eco_dir/$result.odb
+  file copy -force $start_spef $eco_dir/$result.spef
+  if {$round > 1} {
+    file copy -force $reports/eco_[expr {$round - 1}]_drt.rpt $reports/eco_${round}_drt.rpt
+  } else {
+    close [open $reports/eco_${round}_drt.rpt w]
+  }
+  exit 0
+}
+
+# The clock tree stays as built: no net of it may be among the nets to
+# reroute, which would mean a sink or a tree cell was changed.
+dict for {name net} $touched_nets {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "$prefix: the clock net $name reaches a changed cell"
+  }
+}
+
 # REROUTE
-# Only the nets whose pins were added, resized or moved lose their wires.
+# The nets whose pins were added, resized or moved lose their wires, and
+# so do the nets with a wire end on a pin's M2 shape at a line of the
+# route grid, on which the detailed router can stop (DRT-1231).
+set cut_nets [pin_cut_nets $block]
+set cut_rerouted 0
+dict for {name pins} $cut_nets {
+  puts "$prefix: wire end on the M2 shape of [join [lsort -unique $pins] {, }] on a grid line, $name rerouted"
+  if {![dict exists $touched_nets $name]} {
+    dict set touched_nets $name [$block findNet $name]
+    incr cut_rerouted
+  }
+}
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+puts [format "%s: %d signal nets lose their wires, %d of them for a wire end on a pin" \
+  $prefix [dict size $touched_nets] $cut_rerouted]
 global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
 
-# The incremental route can stop on a pin without an access point
-# (DRT-1231) next to a new or resized cell, on a net that was not touched.
-# On route-tree5 each retry for one such pin took 15 to 20 minutes and
-# the next attempt stopped on another pin. After the first stop every
-# signal net loses its wires, the clock tree's wires stay, and the whole
-# layout is routed again from its guides, with the one-pin retry behind.
-if {[catch {route_edited $block $reports/eco_${round}_drt.rpt $prefix 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  puts "$prefix: $message, routing every signal net again from its guides"
-  # The clock tree's nets are typed CLOCK (2,245 on route-tree5, every net
-  # reached from the clock ports through buffers and gates) and keep their
-  # wires.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "$prefix: $rerouted signal nets without wires"
-  route_edited $block $reports/eco_${round}_drt.rpt $prefix 3
-}
+# The clock tree's wires are held as fixed metal while the router works,
+# so that no worker rips one up, and given back after.
+set kept [hold_clock_wires $block]
+puts "$prefix: [dict size $kept] clock nets hold their wires"
+set start_time [clock seconds]
+set stops [route_edited $block $reports/eco_${round}_drt.rpt $prefix $route_attempts]
+puts [format "%s: detailed route %d s, %d stops on a pin without access point" \
+  $prefix [expr {[clock seconds] - $start_time}] [llength $stops]]
+release_clock_wires $block $kept
 
 # FILL
 place_fill $vt_flavors

@@ -1,45 +1,33 @@
 source flow/beluga_stm/setup.tcl
 source flow/lib/layout_edit.tcl
+source flow/lib/eco_edit.tcl
 set_thread_count $num_threads
 set eco_dir [setting ECO_DIR build/beluga_stm_eco]
 set reports $eco_dir/reports
 set prefix "eco clean"
 
-# ROUTER MARKERS AND SLEW AFTER THE SECOND ROUND
-# Each round's route can leave markers: after a stop on a pin without an
-# access point (DRT-1231) a round routes every signal net again, and on
-# signoff-r3's layout that route stalled at 752 markers from its fourth
-# iteration on, most of them shorts between long M6 nets that the first
-# round had buffered. Every net named in a marker loses its wires and is
-# routed again, global and detailed, a few times over. The nets over the
-# 90 ps slew limit were those shorted nets' drivers, which the next
-# stage (eco_slew.tcl) swaps. The result is 5_clean.odb, written ahead of
-# extraction, which drops the router's patches, and its extraction.
+# ROUTER MARKERS AFTER THE ROUNDS
+# Each round's route can end with markers. Every signal net named in
+# a marker loses its wires and is routed again, global and detailed, a few
+# times over, while the clock tree's wires are held as in the rounds. The
+# result is 5_clean.odb, written ahead of extraction, which drops the
+# router's patches, and its extraction. A round without markers passes
+# through unchanged but for the fill.
 set clean_passes 3
 
-read_db $eco_dir/5_route.odb
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach liberty [platform_liberty $corner $vt_flavors $macro_masters] {
-    read_liberty -corner $corner $liberty
-  }
-}
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_sdc_strict constraints/eco_func.sdc
-set_propagated_clock [all_clocks]
+eco_load $eco_dir/5_route.odb constraints/eco_func.sdc ""
 set_dont_use $layout_dont_use
 set block [ord::get_db_block]
-set db [ord::get_db]
 
-# The nets named in a router report's markers. A clock net keeps its
-# wires where a marker also names a signal net, which is rerouted in its
-# place, so that the frozen tree's insertion delay stays as built.
-proc marker_nets {file block} {
-  set report [open $file]
-  set text [read $report]
-  close $report
+# The signal nets named in a router report's markers. The clock nets hold
+# their wires; a marker that names only clock nets stops the stage.
+proc marker_nets {files block} {
+  set text ""
+  foreach file $files {
+    set report [open $file]
+    append text [read $report]
+    close $report
+  }
   set nets {}
   foreach {-> sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
     set signals {}
@@ -47,7 +35,8 @@ proc marker_nets {file block} {
     foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
-        error "eco clean: no net $name"
+        puts "eco clean: net $name of a marker is gone"
+        continue
       }
       if {[$net getSigType] eq "CLOCK"} {
         lappend clocks $name
@@ -55,22 +44,145 @@ proc marker_nets {file block} {
         lappend signals $name
       }
     }
-    foreach name [expr {[llength $signals] ? $signals : $clocks}] {
+    if {![llength $signals]} {
+      error "eco clean: a marker names only the clock nets $clocks"
+    }
+    foreach name $signals {
       dict set nets $name 1
     }
   }
   return [dict keys $nets]
 }
 
+# A marker between a held clock wire and a signal net that the router
+# could not clear: the clock wire runs over a pin of a cell on that net.
+# Each such cell (not a clock sink, not fixed) moves along its row by the
+# fewest sites, at most six either way, to a place that no other cell
+# takes, and the nets on its pins are routed again. Returns the nets.
+proc shift_from_clock_markers {files block} {
+  set text ""
+  foreach file $files {
+    set report [open $file]
+    append text [read $report]
+    close $report
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set nets {}
+  foreach {-> sources x1 y1 x2 y2} [regexp -all -inline -line \
+      {^\s*srcs:(.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    set clocks {}
+    set signals {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      } elseif {[$net getSigType] eq "CLOCK"} {
+        lappend clocks $net
+      } else {
+        lappend signals $net
+      }
+    }
+    if {![llength $clocks] || ![llength $signals]} {
+      continue
+    }
+    set bx1 [expr {round($x1 * $dbu) - 300}]
+    set by1 [expr {round($y1 * $dbu) - 300}]
+    set bx2 [expr {round($x2 * $dbu) + 300}]
+    set by2 [expr {round($y2 * $dbu) + 300}]
+    foreach net $signals {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set ib [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [$ib xMax] < $bx1 || [$ib xMin] > $bx2
+            || [$ib yMax] < $by1 || [$ib yMin] > $by2} {
+          continue
+        }
+        set sink 0
+        foreach it [$inst getITerms] {
+          if {[$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "CLOCK"} {
+            set sink 1
+          }
+        }
+        if {$sink} {
+          continue
+        }
+        set moved [shift_in_row $block $inst $site]
+        if {$moved eq ""} {
+          puts "eco clean: no free place near [$inst getName] for the marker of [$net getName]"
+          continue
+        }
+        puts "eco clean: [$inst getName] moved by $moved sites off the clock wire of [[lindex $clocks 0] getName]"
+        foreach it [$inst getITerms] {
+          if {[$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "SIGNAL"} {
+            dict set nets [[$it getNet] getName] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Moves a cell along its row by the fewest sites (1 to 6, right first) to
+# a place inside the row that no other cell overlaps; returns the signed
+# number of sites, or "" when there is none.
+proc shift_in_row {block inst site} {
+  set bbox [$inst getBBox]
+  lassign [$inst getLocation] x y
+  set row_box ""
+  foreach row [$block getRows] {
+    set rb [$row getBBox]
+    if {[$rb yMin] == [$bbox yMin] && [$rb xMin] <= [$bbox xMin] && [$rb xMax] >= [$bbox xMax]} {
+      set row_box $rb
+    }
+  }
+  if {$row_box eq ""} {
+    return ""
+  }
+  set width [expr {[$bbox xMax] - [$bbox xMin]}]
+  set near {}
+  foreach other [$block getInsts] {
+    set ob [$other getBBox]
+    if {$other ne $inst && [$ob yMax] > [$bbox yMin] && [$ob yMin] < [$bbox yMax]
+        && [$ob xMax] > [$bbox xMin] - 7 * $site && [$ob xMin] < [$bbox xMax] + 7 * $site} {
+      lappend near [list [$ob xMin] [$ob xMax]]
+    }
+  }
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set xl [expr {[$bbox xMin] + $step * $site}]
+    set xh [expr {$xl + $width}]
+    if {$xl < [$row_box xMin] || $xh > [$row_box xMax]} {
+      continue
+    }
+    set free 1
+    foreach span $near {
+      if {[lindex $span 1] > $xl && [lindex $span 0] < $xh} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setLocation [expr {$x + $step * $site}] $y
+      return $step
+    }
+  }
+  return ""
+}
+
 # REROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 remove_fillers
-set markers $reports/eco_2_drt.rpt
+# The markers of both rounds: the second round's route does not look again
+# at the first round's markers away from its own nets.
+set markers [list $reports/eco_1_drt.rpt $reports/eco_2_drt.rpt]
+set stops {}
 for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   set names [marker_nets $markers $block]
   if {![llength $names]} {
     break
   }
+  set names [lsort -unique [concat $names [shift_from_clock_markers $markers $block]]]
   puts "$prefix: pass $pass, [llength $names] nets in the markers of $markers"
   global_route -start_incremental
   foreach name $names {
@@ -81,10 +193,12 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   }
   global_route -end_incremental -congestion_report_file $reports/eco_clean_${pass}_congestion.rpt
   set markers $reports/eco_clean_${pass}_drt.rpt
-  route_edited $block $markers "$prefix pass $pass" 3
+  set kept [hold_clock_wires $block]
+  lappend stops {*}[route_edited $block $markers "$prefix pass $pass" 3]
+  release_clock_wires $block $kept
 }
 set left [llength [marker_nets $markers $block]]
-puts "$prefix: $left nets in the markers of $markers"
+puts "$prefix: $left nets in the markers of $markers, [llength $stops] stops on a pin without access point"
 place_fill $vt_flavors
 if {![design_is_routed]} {
   error "$prefix: unrouted nets remain"

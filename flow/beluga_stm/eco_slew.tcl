@@ -1,32 +1,26 @@
 source flow/beluga_stm/setup.tcl
+source flow/lib/layout_edit.tcl
+source flow/lib/eco_edit.tcl
 set_thread_count $num_threads
 set eco_dir [setting ECO_DIR build/beluga_stm_eco]
 set reports $eco_dir/reports
 set prefix "eco slew"
 
 # SLEW BY THRESHOLD SWAP AFTER THE CLEAN-UP
-# Each cell that drives a data pin over the second stepping's 90 ps limit
-# takes its SLVT twin, which has the same outline and pins, so no cell or
+# Each cell that drives a data pin over the round's slew target (the 90 ps
+# limit less the rounds' 10% margin, Beluga-STM implementation plan, "Flow
+# margins") takes its SLVT twin, which has the same outline and pins, so no cell or
 # wire moves and the clean-up's extraction still holds. A scan flop may
 # take its twin too: its clock pin and the tree stay. The stage writes
 # 5_slew.odb without extracting again, which the finishing stage streams.
 set slew_limit 90.0              ;# ps, the second stepping's data transition
+set slew_margin 10               ;# percent, as in the rounds
+set slew_target [expr {$slew_limit * (1 - $slew_margin / 100.0)}]
 
-read_db $eco_dir/5_clean.odb
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach liberty [platform_liberty $corner $vt_flavors $macro_masters] {
-    read_liberty -corner $corner $liberty
-  }
-}
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_sdc_strict constraints/eco_func.sdc
-set_propagated_clock [all_clocks]
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $eco_dir/5_clean.spef
-}
+eco_load $eco_dir/5_clean.odb constraints/eco_func.sdc $eco_dir/5_clean.spef
+# The target stands in for the limit while the drivers are chosen; data
+# pins only, so the clock tree keeps its own limit.
+set_max_transition $slew_target [current_design]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -73,7 +67,7 @@ proc worst_hold {} {
 
 set misses [slew_misses]
 set start_hold [worst_hold]
-puts [format "%s: %d data pins over %.0f ps, hold %.2f ps" $prefix [dict size $misses] $slew_limit $start_hold]
+puts [format "%s: %d data pins over %.0f ps, hold %.2f ps" $prefix [dict size $misses] $slew_target $start_hold]
 set swapped {}
 dict for {pin inst} $misses {
   set twin [slvt_twin $inst]
@@ -87,22 +81,17 @@ dict for {pin inst} $misses {
 }
 set misses [slew_misses]
 puts [format "%s: %d drivers swapped to SLVT, %d data pins over %.0f ps, hold %.2f ps" \
-  $prefix [dict size $swapped] [dict size $misses] $slew_limit [worst_hold]]
+  $prefix [dict size $swapped] [dict size $misses] $slew_target [worst_hold]]
 dict for {pin inst} $misses {
   puts "$prefix: left over $pin, driven by [$inst getName]"
 }
 report_worst_slack -max
 report_worst_slack -min
 # MACRO STATUS
-# Each round locks the placed cells around its legalization and frees
-# every locked one after it, so the rounds left the macros PLACED where the
-# base has them LOCKED. They take the base's status back; no macro moved.
-set macros 0
+# The macros stand LOCKED as in the base; a stage that changed that fails.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus LOCKED
-    incr macros
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "LOCKED"} {
+    error "$prefix: macro [$inst getName] is [$inst getPlacementStatus]"
   }
 }
-puts "$prefix: $macros macros locked as in the base"
 write_db $eco_dir/5_slew.odb

@@ -39,9 +39,10 @@ proc clock_nets {block} {
   return $nets
 }
 
-# The routed shapes of a wire, one line each, sorted: a segment as its
-# layer and rectangle, a via as its name and origin.
-proc wire_shapes {wire} {
+# The routed shapes of a wire as plain lists: {via VIA X Y} with the tech
+# via object, {block_via VIA X Y} with a block's via, or
+# {segment LAYER XMIN YMIN XMAX YMAX} with the layer object.
+proc wire_shape_list {wire} {
   set shapes {}
   set paths [odb::dbWirePathItr]
   $paths begin $wire
@@ -52,23 +53,41 @@ proc wire_shapes {wire} {
       set shape [$path_shape cget -shape]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+        if {$via ne "NULL"} {
+          lappend shapes [list via $via {*}[$shape getViaXY]]
+        } else {
+          lappend shapes [list block_via [$shape getVia] {*}[$shape getViaXY]]
         }
-        lappend shapes "via [$via getName] [$shape getViaXY]"
       } else {
-        lappend shapes "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        lappend shapes [list segment [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
-  return [lsort $shapes]
+  return $shapes
+}
+
+# The routed shapes of a wire, one line each, sorted: a segment as its
+# layer and rectangle, a via as its name and origin.
+proc wire_shapes {wire} {
+  set lines {}
+  foreach shape [wire_shape_list $wire] {
+    lassign $shape kind object
+    lappend lines "[expr {$kind eq "segment" ? "" : "via "}][$object getName] [lrange $shape 2 end]"
+  }
+  return [lsort $lines]
 }
 
 # Every clock net keeps its wires while the router runs: a copy of each
 # wire is kept aside, the net is made special and its shapes become special
 # wires, which the router treats as fixed metal and never rips up. Its
 # global-route guides go, since the router stops on guides of a net that
-# it does not route (DRT-0218). Returns the kept copies by net name.
+# it does not route (DRT-0218), and its instance pins are disconnected for
+# the route, since the router crashes writing access points of a special
+# net's instance pins (in dbITerm::setAccessPoint); the pins' metal stays
+# an obstacle. The clock ports stay connected: the router crashes on a
+# port without a net. Returns, by net name, the kept copy, its shapes and
+# the instance pins.
 proc hold_clock_wires {block} {
   set kept {}
   foreach net [clock_nets $block] {
@@ -78,29 +97,26 @@ proc hold_clock_wires {block} {
     }
     set copy [odb::dbWire_create $block]
     $copy append $wire
-    dict set kept [$net getName] $copy
+    dict set kept [$net getName] [list $copy [wire_shapes $wire]]
     set special [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          if {[$shape getTechVia] eq "NULL"} {
-            error "hold_clock_wires: [$net getName] has a block via, which a special wire cannot hold"
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
+    foreach shape [wire_shape_list $wire] {
+      if {[lindex $shape 0] eq "block_via"} {
+        error "hold_clock_wires: [$net getName] has a block via, which a special wire cannot hold"
+      } elseif {[lindex $shape 0] eq "via"} {
+        lassign $shape -> via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        lassign $shape -> layer xl yl xh yh
+        odb::dbSBox_create $special $layer $xl $yl $xh $yh NONE
       }
     }
     odb::dbWire_destroy $wire
     $net clearGuides
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    dict lappend kept [$net getName] $iterms
     $net setSpecial
   }
   return $kept
@@ -110,22 +126,29 @@ proc hold_clock_wires {block} {
 # Fails if the router wrote a wire on one of them, or if a restored wire
 # differs from the one kept.
 proc release_clock_wires {block kept} {
-  dict for {name copy} $kept {
+  # Appending from a kept copy, which belongs to no net, warns each time.
+  suppress_message ODB 62
+  dict for {name entry} $kept {
+    lassign $entry copy shapes iterms
     set net [$block findNet $name]
     foreach special [$net getSWires] {
       odb::dbSWire_destroy $special
     }
     $net clearSpecial
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
     if {[$net getWire] ne "NULL"} {
       error "release_clock_wires: the router wrote a wire on the clock net $name"
     }
     set wire [odb::dbWire_create $net]
     $wire append $copy
-    if {[wire_shapes $wire] ne [wire_shapes $copy]} {
+    if {[wire_shapes $wire] ne $shapes} {
       error "release_clock_wires: the wire of $name differs from the one kept"
     }
     odb::dbWire_destroy $copy
   }
+  unsuppress_message ODB 62
   return [dict size $kept]
 }
 

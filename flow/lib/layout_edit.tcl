@@ -57,16 +57,17 @@ proc place_fill {flavors} {
 }
 
 # Detailed routing of an edited layout. Should the router stop on a pin
-# without an access point (DRT-1231), on a net that no edit reached, that
-# pin's net loses its wires and the route starts again. The router's
-# messages are kept, since the error itself does not name the pin.
+# without an access point (DRT-1231), that pin's net loses its wires and
+# the route starts again. The router's messages are kept, since the error
+# itself does not name the pin. Returns the pins it stopped on.
 proc route_edited {block drc_report prefix attempts} {
+  set stops {}
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
-      return
+      return $stops
     }
     if {$attempt >= $attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error $message
@@ -77,6 +78,7 @@ proc route_edited {block drc_report prefix attempts} {
       error "$message at $pin_name"
     }
     puts "$prefix: DRT-1231 at $pin_name, rerouting [[$iterm getNet] getName]"
+    lappend stops $pin_name
     odb::dbWire_destroy [[$iterm getNet] getWire]
   }
 }

@@ -125,10 +125,16 @@ rumur (Debian package).
 | `make finish` | clock tree, routing, fill and the GDS |
 | `make signoff` | the whole flow from a clean build folder, the sign-off run and the project's own checks of the base, then the ECO revision with its own sign-off and checks, then the views of both revisions (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each part runs, and the target fails if any part failed |
 | `make signoff-base` | the base revision alone: flow, sign-off and own checks |
-| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/` (two rounds, clean-up, slew swap, finish), and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks and the frozen-macro check; `make eco-checks-bad` shows the macro check failing on a bad layout |
+| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/` (two rounds that reroute only their own nets and hold the clock tree's wires, a clean-up of router markers, a threshold swap for slew, finish), and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks, the frozen-macro check and the metal check (`scripts/check_eco_metal.tcl`: signal and clock nets whose wires differ from the base's, failing on any clock net); `make eco-checks-bad` shows the macro and clock-wire checks failing on bad layouts |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of one revision into `build/views/base/` (for the ECO: `VIEW_SOURCE=build/beluga_stm_eco VIEW_OUT=build/views/eco VIEW_CONSTRAINTS=constraints/eco_%.sdc`), each checked against the layout |
 | `make checks-bad` | each own check of the routed layout on a bad input, which it must fail |
 | `make route-units-image` | the routed layout with each unit in its colour (`runs/beluga_stm_route_units.png`) |
 | `make model` | the Murphi models (outside CI) |
+
+Every stage is redone when the hash of its inputs changes (scripts,
+constraints, the previous stage's hash and the thread count), not their
+dates. The thread count is pinned: `NUM_THREADS` is 14 by default, and the
+release runs at 14; a stage built at another count is built again, since
+routing and repair results follow the count.
 
 The design is flat, so there is no flat-timing script of its own.
