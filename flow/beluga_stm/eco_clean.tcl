@@ -69,6 +69,8 @@ proc shift_from_clock_markers {files block} {
   set dbu [$block getDbUnitsPerMicron]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set nets {}
+  # A cell moves once a pass, though both rounds' reports name its marker.
+  set shifted {}
   foreach {-> sources x1 y1 x2 y2} [regexp -all -inline -line \
       {^\s*srcs:(.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
     set clocks {}
@@ -104,9 +106,10 @@ proc shift_from_clock_markers {files block} {
             set sink 1
           }
         }
-        if {$sink} {
+        if {$sink || [dict exists $shifted [$inst getName]]} {
           continue
         }
+        dict set shifted [$inst getName] 1
         set moved [shift_in_row $block $inst $site]
         if {$moved eq ""} {
           puts "eco clean: no free place near [$inst getName] for the marker of [$net getName]"
