@@ -200,6 +200,87 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   lappend stops {*}[route_edited $block $markers "$prefix pass $pass" 3]
   release_clock_wires $block $kept
 }
+# CLEARANCE TO THE HELD CLOCK WIRES
+# While a clock net is special, the router does not check corner spacing
+# between its wires and the signal wires it lays; the rounds' routes left
+# about 90 such markers (run eco-r4). The router's own check on the whole
+# layout finds each marker between a clock net and a signal net; the
+# signal nets are routed again with the clock wires held and a keep-out
+# of the marker, grown by 30 nm, added to the clock net's special wires,
+# which go again with the release. Repeated until none is left.
+set clearance_passes 3
+set keep_out 30                  ;# nm around each marker
+proc clock_signal_markers {file block} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set dbu [$block getDbUnitsPerMicron]
+  set markers {}
+  foreach {-> type sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {^violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $text] {
+    set clocks {}
+    set signals {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      } elseif {[$net getSigType] eq "CLOCK"} {
+        lappend clocks $name
+      } elseif {[$net getSigType] eq "SIGNAL"} {
+        lappend signals $name
+      }
+    }
+    if {[llength $clocks] && [llength $signals]} {
+      lappend markers [list [lindex $clocks 0] $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] $signals $type]
+    }
+  }
+  return $markers
+}
+set clearance_left ""
+for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
+  set check $reports/eco_clean_clearance_$pass.rpt
+  drt::check_drc -output_file $check
+  set found [clock_signal_markers $check $block]
+  puts "$prefix: clearance check $pass, [llength $found] markers between a clock net and a signal net"
+  set clearance_left [llength $found]
+  if {![llength $found] || $pass > $clearance_passes} {
+    break
+  }
+  set names {}
+  foreach marker $found {
+    lassign $marker clock layer x1 y1 x2 y2 signals type
+    puts "$prefix: $type on $layer between $clock and [join $signals {, }]"
+    foreach name $signals {
+      dict set names $name 1
+    }
+  }
+  global_route -start_incremental
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_clean_clearance_${pass}_congestion.rpt
+  set kept [hold_clock_wires $block]
+  set tech [ord::get_db_tech]
+  foreach marker $found {
+    lassign $marker clock layer x1 y1 x2 y2
+    set special [lindex [[$block findNet $clock] getSWires] 0]
+    if {$special eq ""} {
+      continue
+    }
+    odb::dbSBox_create $special [$tech findLayer $layer] [expr {$x1 - $keep_out}] [expr {$y1 - $keep_out}] \
+      [expr {$x2 + $keep_out}] [expr {$y2 + $keep_out}] NONE
+  }
+  lappend stops {*}[route_edited $block $reports/eco_clean_clearance_${pass}_drt.rpt "$prefix clearance $pass" 3]
+  release_clock_wires $block $kept
+}
+if {$clearance_left} {
+  puts "$prefix: $clearance_left markers between a clock net and a signal net are left"
+}
+
 set left [llength [marker_nets $markers $block]]
 puts "$prefix: $left nets in the markers of $markers, [llength $stops] stops on a pin without access point"
 place_fill $vt_flavors
