@@ -24,7 +24,7 @@ $(ECO_DIR)/eco.sum: FORCE
 	  constraints/eco_func.sdc constraints/func.sdc $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.spef
 
 $(ECO_DIR)/eco_clean.sum: $(ECO_DIR)/eco.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco_clean.tcl constraints/eco_func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco_clean.tcl $(FLOW)/eco_check.tcl constraints/eco_func.sdc $<
 
 $(ECO_DIR)/eco_slew.sum: $(ECO_DIR)/eco_clean.sum FORCE
 	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco_slew.tcl constraints/eco_func.sdc $<

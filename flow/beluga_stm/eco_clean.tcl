@@ -204,7 +204,8 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
 # While a clock net is special, the router does not check corner spacing
 # between its wires and the signal wires it lays; the rounds' routes left
 # about 90 such markers (run eco-r4). The router's own check on the whole
-# layout finds each marker between a clock net and a signal net; the
+# layout, in a session of its own (eco_check.tcl), finds each marker
+# between a clock net and a signal net; the
 # signal nets are routed again with the clock wires held and a keep-out
 # of the marker, grown by 30 nm, added to the clock net's special wires,
 # which go again with the release. Repeated until none is left.
@@ -240,7 +241,10 @@ proc clock_signal_markers {file block} {
 set clearance_left ""
 for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
   set check $reports/eco_clean_clearance_$pass.rpt
-  drt::check_drc -output_file $check
+  write_db $eco_dir/clean_check.odb
+  exec env CHECK_DB=$eco_dir/clean_check.odb CHECK_REPORT=$check \
+    openroad -no_init -exit flow/beluga_stm/eco_check.tcl > $reports/eco_clean_clearance_$pass.log 2>@1
+  file delete $eco_dir/clean_check.odb
   set found [clock_signal_markers $check $block]
   puts "$prefix: clearance check $pass, [llength $found] markers between a clock net and a signal net"
   set clearance_left [llength $found]
