@@ -13,6 +13,14 @@ SIGNOFF PASS (see the run records "Release run signoff-r3" and "ECO run
 eco-r3"). The views of each were built by ``make views`` on that run's build
 folder. A table that names no revision holds for both.
 
+**The ECO revision of release 1.0 is withdrawn.** Rebuilt from an empty build
+folder it fails sign-off (slew at SS and the record's touched share; run
+rebuild-r1). Its figures below stay as the record of run eco-r3 and are not a
+hand-off. The ECO revision is being rebuilt as an incremental ECO on the base
+(section "ECO revision, incremental flow" below, run eco-r4), which has not
+yet passed sign-off. The base revision rebuilt from an empty build folder
+(run rebuild-r1) gave SIGNOFF PASS with figures within 5 ps of those below.
+
 Views
 -----
 
@@ -776,6 +784,40 @@ from the ECO revision's own folder.
    * - Liberty, netlist, SPEF, GDS, SDC
      - from ``build/beluga_stm``
      - from ``build/beluga_stm_eco``
+
+ECO revision, incremental flow
+------------------------------
+
+The ECO revision is being rebuilt as an incremental ECO on the base's routed
+database (run eco-r4, on the base of run rebuild-r1; its run record "ECO run
+eco-r4"). It has not passed sign-off and is not a hand-off; its figures tell
+integration what the second stepping's revision will change. Against the
+base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - eco-r4
+   * - metal: signal nets with other wires, new nets
+     - 1,906, 1,281 (sign-off counts 3,287 nets rerouted)
+   * - metal: clock nets with other wires
+     - 0 of 2,272: every clock wire of the base is kept
+   * - cells added, resized, moved, removed
+     - 1,281, 89, 65 (resized cells that legalization moved), 0: 2.03%
+   * - hold buffers
+     - 4,239, 309.1 um2, 2.71% of the cell area (273 added, 20.0 um2)
+   * - hold slack, SS / TT / FF (10 ps uncertainty)
+     - +21.2 / +10.9 / +4.3 ps
+   * - setup slack, SS
+     - +32.2 ps
+   * - worst data slew, SS (limit 90 ps)
+     - 81.0 ps
+   * - ``clk`` insertion, SS
+     - 350.8 ps, against 344.7 ps in its base (limit 350 ps)
+   * - open
+     - 52 router markers and 18 DRC markers (sampled windows) between clock
+       and signal wires; ``clk`` insertion over 350 ps
 
 Check results
 -------------

@@ -570,8 +570,10 @@ left under 8%. After the repair 10 data pins were still over and hold was
 So the touch budget is met with room, and the hold-buffer limit is not in
 question: the base's hold buffers (5.75% there) are reduced further by the
 scan restitch along the tree. The round's detailed route stopped on DRT-1231 at
-pins next to its new cells, which the ECO stage now answers by routing every
-signal net again from its guides. ``make eco-headroom`` itself has not yet
+scan-enable pins. The cause was not the new cells but wire ends that earlier
+routes left on those pins' M2 bars at route-grid lines (the run record "Why
+the ECO rounds stopped on DRT-1231"); the rounds now route those few nets
+again with their own, and no longer route every signal net. ``make eco-headroom`` itself has not yet
 run on the signoff-r3 database; the figures above are the ECO stage's own
 reports of its start and repair.
 

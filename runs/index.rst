@@ -207,3 +207,25 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 70,694 / 71,687
      - 11,306 / 11,393
      - ``release_1_0.rst``
+   * - rebuild-r1
+     - 54734f8 (release 1.0's flow files), 14 threads, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--release``: base SIGNOFF PASS; ECO SIGNOFF FAIL (slew at SS, record); views checked
+     - +35.0 / +33.3
+     - 0
+     - +3.5 / +3.0 (FF)
+     - none
+     - none
+     - 70,694 / 71,617
+     - 11,306 / 11,386
+     - ``rebuild_r1.rst``
+   * - eco-r4
+     - 65f0942 (rounds), 3d20ae5 (clean-up), 14 threads
+     - incremental ECO on rebuild-r1's base, GDS, sign-off: SIGNOFF FAIL (routing, drc, record)
+     - +32.2
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - none
+     - 52 router markers at held clock wires
+     - 71,975
+     - 11,410
+     - ``eco_r4.rst``, ``eco_drt1231.rst``

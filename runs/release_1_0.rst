@@ -64,7 +64,13 @@ pin without an access point (DRT-1231) and then routed every signal net
 again, so the result depends on the thread count (not among a stage's
 inputs; signoff-r3 and eco-r3 mixed stages built at 8, 10 and 12 threads) and
 on the router's course. ``signoff/pending`` lists the three failing sign-off
-items. Run rebuild-r1, the same command on a clean clone of 54734f8 in an
-empty build folder on this machine, started at 05:12 to give this project's
-own figures for the correction; its record replaces the figures above once
-it ends.
+items.
+
+Those figures come from the same command on another machine. Run rebuild-r1
+(``runs/rebuild_r1.rst``) ran it on this project's machine: the base again
+gave SIGNOFF PASS with figures within 1 ps of those above (setup +35.0 ps,
+hold +3.5 ps, ``clk`` insertion 344.7 ps), and the ECO revision SIGNOFF FAIL
+on the same two items with other figures (2 pins over 90 ps at SS, worst
+92.9 ps; touched share 1.8318%). There its rounds did not stop on DRT-1231,
+and its own clock check passed (348.2 ps). The views of both revisions were
+built and their checks passed.

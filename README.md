@@ -15,24 +15,23 @@ unexpected list green, the rest of the ordering unit purple, intake red, counter
 brown, TX queue pink, registers olive, port, clock and repair buffers grey,
 macros dark grey.
 
-**Release 1.0, commit 1877945, is withdrawn for its ECO revision.** One
-`make signoff SIGNOFF_FLAGS=--release` at that commit (run release-r3,
-`runs/release_1_0.rst`) gave SIGNOFF PASS with the release bars for both
-revisions, but only because make found every stage already built in the build
-folder of runs signoff-r3 and eco-r3 and rebuilt none. The release does not
-rebuild from its own checkout: `make signoff NUM_THREADS=14
-SIGNOFF_FLAGS=--release` on a clean clone of 54734f8 (the same flow files),
-with a build folder that began empty, gave SIGNOFF PASS for the base
-`beluga_stm` and SIGNOFF FAIL for `beluga_stm_eco`: four data pins over the
-90 ps slew limit at SS (worst 97.9 ps), a touched share of 1.83% against the
-1.98% recorded, and `clk` insertion 350.3 ps at SS over the 350 ps limit in
-the own clock check. The ECO's rounds route every signal net again after a
-stop of the router (DRT-1231), so their result follows the thread count and
-the machine, and the stages of runs signoff-r3 and eco-r3 were built at 8, 10
-and 12 threads. Run rebuild-r1 repeats that clean rebuild at 14 threads
-(`runs/release_1_0.rst`, Correction). `signoff/pending` lists the ECO
-revision's failing items until a release with an incremental ECO closes them.
-The base revision's SIGNOFF PASS stands.
+**Release 1.0, commit 1877945, is withdrawn for its ECO revision; release
+1.1 is not marked.** Release 1.0's SIGNOFF PASS for both revisions (run
+release-r3, `runs/release_1_0.rst`) held only because make found every stage
+already built in the build folder of runs signoff-r3 and eco-r3. Rebuilt from
+an empty build folder at 14 threads (run rebuild-r1 on this machine,
+`runs/rebuild_r1.rst`, and the same command on another machine), the base
+gives SIGNOFF PASS again, within 5 ps of signoff-r3, and the ECO revision
+gives SIGNOFF FAIL: data slew over 90 ps at SS and the record's touched share.
+
+The ECO is now an incremental ECO (run eco-r4 on rebuild-r1's base,
+`runs/eco_r4.rst`): no stop on DRT-1231 (its cause is traced in
+`runs/eco_drt1231.rst`), 1,906 signal nets and no clock net with other wires
+than the base's, slew and hold with room. It does not pass sign-off yet: the
+router keeps no corner spacing from the clock wires that it holds, and 52
+markers between clock and signal nets remain (`routing`, `drc`), and `clk`
+insertion at SS is 350.8 ps against the own check's 350 ps. `signoff/pending`
+lists the sign-off items. The base revision's SIGNOFF PASS stands.
 
 ## Targets and results
 
@@ -41,35 +40,39 @@ record of each. The base revision's figures come from run signoff-r3
 (`runs/signoff_r3.rst`): `make signoff` in a clone that began with an empty
 build folder, flow files of commit 8f8d764 (unchanged up to 8b1b26c), stages
 from the clock tree on run again after two failed attempts (signoff-r1,
-signoff-r2, `runs/signoff_r1_r2.rst`). The ECO revision's come from run eco-r3
-(`runs/eco_r3.rst`): `make eco` and `make eco-signoff` on that base in the same
-build folder, flow files of commit fba1195. Each revision's verdict is
-**SIGNOFF PASS** (`beluga_stm` and `beluga_stm_eco`). The bench figures are
-sign-off's, on the RTL of the freeze (40a1220), which both revisions share.
+signoff-r2, `runs/signoff_r1_r2.rst`). The figures of release 1.0's ECO, run eco-r3
+(`runs/eco_r3.rst`) are in `runs/eco_r4.rst`, beside those of the
+incremental ECO of run eco-r4, which the last column gives: `make eco` and
+`make eco-signoff` at 14 threads on the base of run rebuild-r1 (rounds at
+65f0942, clean-up at 3d20ae5). Verdicts: base **SIGNOFF PASS**; ECO of
+eco-r4 **SIGNOFF FAIL** on `routing`, `drc` and `record` (below). The bench
+figures are sign-off's, on the RTL of the freeze (40a1220), which both
+revisions share.
 
-| target | limit | base, signoff-r3 | ECO revision, eco-r3 |
+| target | limit | base, signoff-r3 | incremental ECO, eco-r4 |
 |---|---|---|---|
 | window hit rate, `bench_window_gbps` | at least 800 Gb/s | 806.5 | 806.5 |
 | coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.0% |
 | mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | 71,687 |
+| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | 71,975 |
 | equivalence, RTL, gate simulation | pass | pass | pass (against the base's synthesized netlist and the unchanged RTL) |
-| setup, extracted, SS | no negative slack | +39.9 ps | +36.6 ps |
-| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +15.6 ps SS, +7.6 ps TT, +2.1 ps FF | +18.7 ps SS, +8.5 ps TT, +2.2 ps FF |
-| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over (worst data 113.9 ps SS); register clock pins 42.5 ps | no pin over (worst data 89.7 ps SS); register clock pins 52.5 ps |
-| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 343.8 ps, 306.9 ps | 349.3 ps, 307.0 ps |
-| skew | 80 ps | clk 56.0 ps SS, 45.6 ps TT, 40.2 ps FF; clk_axi 15.9 ps | clk 57.9 ps SS, 46.9 ps TT, 41.1 ps FF; clk_axi 16.0 ps |
-| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.5 ps FF | 71.6 ps SS, 64.3 ps TT, 62.4 ps FF |
-| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | 59.1% routed |
+| setup, extracted, SS | no negative slack | +39.9 ps | +32.2 ps |
+| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +15.6 ps SS, +7.6 ps TT, +2.1 ps FF | +21.2 ps SS, +10.9 ps TT, +4.3 ps FF |
+| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over (worst data 113.9 ps SS); register clock pins 42.5 ps | no pin over (worst data 81.0 ps SS); register clock pins 42.5 ps |
+| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 343.8 ps, 306.9 ps | **350.8 ps** (over; base of rebuild-r1 344.7), 307.0 ps |
+| skew | 80 ps | clk 56.0 ps SS, 45.6 ps TT, 40.2 ps FF; clk_axi 15.9 ps | clk 59.7 ps SS, 48.3 ps TT, 42.3 ps FF; clk_axi 15.5 ps |
+| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.5 ps FF | 72.3 ps SS, 65.0 ps TT, 62.3 ps FF |
+| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | 59.2% routed |
 | die | 33,900 to 35,700 um2, aspect 1.27 to 1.33 | 34,820 um2, 1.29 | unchanged |
 | SLVT share | at most 28% | 3.0% | 3.3% |
-| hold buffers | under 8% of cell area | 2.56% (3,965 cells, 289.0 um2) | 2.63% (4,103 cells, 299.2 um2; 138 added, 10.2 um2) |
-| DRC, LVS, routing | no marker | pass, no marker | pass, no marker |
+| hold buffers | under 8% of cell area | 2.56% (3,965 cells, 289.0 um2) | 2.71% (4,239 cells, 309.1 um2; 273 added, 20.0 um2) |
+| DRC, LVS, routing | no marker | pass, no marker | **fail**: 52 router markers and 18 DRC markers (sampled windows) between clock and signal wires; LVS pass |
 | static IR drop | at most 3% | 2.1% | 2.2% |
-| power, TT, test=workload | | 73.5 mW | 73.5 mW |
+| power, TT, test=workload | | 73.5 mW | 73.6 mW |
 | scan flush, 16 chains | every flop once | pass (15,792 flops) | pass |
-| touched cells | at most 3% | | 1.98%: 993 added, 251 resized, 153 moved, 0 removed |
+| touched cells | at most 3% | | 2.03%: 1,281 added, 89 resized, 65 moved (all 65 among the resized), 0 removed |
 | frozen pins, tree, logic, macros | unchanged | | pass (sign-off's frozen check and the own macro check) |
+| clock wires, metal delta | every clock wire kept | | 0 of 2,272 clock nets changed; 1,906 signal nets with other wires, 1,281 new |
 
 ## Status
 
@@ -82,31 +85,52 @@ Closed:
   netlists; mutants and coverage in CI.
 - The base revision: SIGNOFF PASS in run signoff-r3, in both modes at SS, TT and
   FF, with every own check passing (clocks, cell mix and hold buffers, floorplan,
-  scan flush) and `signoff/pending` empty. The clock tree, the scan chains'
+  scan flush) and no pending item of its own. The clock tree, the scan chains'
   restitch along it, the post-route repair, clean-up and threshold swap are
   described in `runs/cts_balance.rst`, `runs/scan_reorder.rst`,
   `runs/route_repair.rst` and `runs/signoff_r1_r2.rst`.
-- The ECO revision (hold uncertainty 10 ps, data transition 90 ps): SIGNOFF PASS
-  in run eco-r3 with every own check passing (clocks, cell mix and hold buffers,
-  frozen macros, scan flush). Two scripted rounds, a clean-up of the router's
-  markers and a threshold swap of five slew drivers (`runs/eco_r3.rst`).
-- The hand-off views of both revisions, built and checked by `make views`, and
-  the integration notes (`doc/integration.rst`) with both revisions' figures.
+- The base revision rebuilt from an empty build folder at 14 threads (run
+  rebuild-r1): SIGNOFF PASS and every own check, within 5 ps of signoff-r3.
+- The ECO as an incremental ECO (run eco-r4, `runs/eco_r4.rst`): the rounds
+  route only their own nets and the nets with a wire end on a pin's M2 bar
+  at a route-grid line, which was the cause of the DRT-1231 stops
+  (`runs/eco_drt1231.rst`, with two site pictures); no stop in either round.
+  The clock tree's wires are held while the router works and given back
+  unchanged: the own metal check (`scripts/check_eco_metal.tcl`) finds 0 of
+  2,272 clock nets changed, and fails on a layout with one clock wire
+  changed (`make eco-checks-bad`). Slew and hold are repaired to the plan's
+  ECO margins (10% and 5 ps): worst data slew 81.0 ps at SS, hold +4.3 ps at
+  FF. The metal delta and sign-off's moved cells are traced (the 65 moved
+  cells are resized cells that legalization moved).
+- Every stage, the ECO's included, is redone when the hash of its inputs
+  changes, the thread count among them (pinned at 14); the ECO's loading
+  lines are shared in `flow/lib/eco_edit.tcl`.
+- The hand-off views of both revisions of release 1.0's flow, built and
+  checked in run rebuild-r1, and the integration notes
+  (`doc/integration.rst`).
 
 Open:
-- Release 1.0's ECO revision fails sign-off when rebuilt from an empty build
-  folder (slew at SS, the record's touched share) and its own clock check
-  (`clk` insertion 350.3 ps at SS); `signoff/pending` lists the sign-off items.
-- The ECO revision's `clk` insertion at SS is 349.3 ps against 350 ps, and its
-  worst data slew at SS 89.7 ps against 90 ps: both pass with under 1 ps to
-  spare. The tree's cells are the base's, but the router changed the wires of
-  150 of its 2,272 nets while it routed the rounds' nets; which change makes
-  the 5.5 ps rise in insertion was not traced.
-- Each ECO round stopped on DRT-1231 and rerouted every signal net; a
-  rerouting of only the touched nets has not succeeded on this layout.
-- The ECO's clean-up and slew stages are redone by their scripts' dates, not by
-  content hashes as the other stages are, and repeat loading lines of the
-  round script (`runs/eco_r3.rst`, Weaknesses).
+- Release 1.1 is not marked: no `make signoff SIGNOFF_FLAGS=--release` of the
+  incremental ECO from an empty build folder has run, and the ECO does not
+  pass sign-off yet.
+- The incremental ECO fails `routing` and `drc`: the router keeps no corner
+  or end-of-line spacing from clock wires held as special metal, and the
+  clean-up's clearance passes stopped converging (92, 55, 54 markers), so 52
+  router markers and 18 DRC markers in the sampled windows remain between
+  clock and signal wires. It fails `record` too (touched share 2.03% against
+  eco-r3's recorded 1.98%; not recorded until it passes). `signoff/pending`
+  lists the three items.
+- The incremental ECO's `clk` insertion at SS is 350.8 ps against 350 ps (own
+  clock check fails), 6.1 ps over its base although every clock wire and
+  tree cell is kept; which new neighbours couple was not traced.
+- The incremental ECO's hold at FF, +4.3 ps by sign-off, is 0.7 ps inside
+  the 5 ps margin that the rounds aimed at.
+- Two runs of one commit at 14 threads on two machines gave base figures up
+  to 1 ps apart, so a record taken here may not repeat elsewhere.
+- The views are redone by file dates, not by content hashes.
+- `flow/beluga_stm/eco_clean.tcl` parses router markers in two procedures
+  with the same loop (found by the repeated-code search); left as run in
+  eco-r4.
 - Two mutants survive (18 and 106). Both change nothing at the ports, as
   `runs/bench.rst` explains, and no test answers them.
 
