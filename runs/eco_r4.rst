@@ -23,9 +23,16 @@ run rebuild-r1)::
 Every other check passed, ``electrical`` (no data pin over 90 ps, worst
 81.0 ps at SS), ``slack``, ``frozen`` (ports, pins, outline, clock tree and
 logic unchanged), ``lvs``, ``equiv`` and ``gatesim`` among them. Own checks:
-cell mix and hold buffers, frozen macros and the clock-wire check passed;
+cell mix and hold buffers (2.71%), frozen macros, the clock-wire check and
+the scan flush through all 16 chains (15,792 flops) passed;
 the clock check failed on ``clk`` insertion, 350.8 ps at SS against 350 ps.
-``signoff/pending`` lists the three sign-off items.
+``signoff/pending`` lists the three sign-off items. ``make eco-checks-bad``
+on this layout: the frozen-macro check failed on the moved and mirrored
+macros, and the clock-wire check on a layout whose net ``clk_pin23747``
+also carries another clock net's wire, as they must::
+
+    FAIL: u_counter.u_cnt_list.u_macro stands at 184518 75840 R0, was 184464 75840 R0
+    FAIL: clock net clk_pin23747 has other wires in the ECO layout
 
 What the stages do
 ------------------
