@@ -54,10 +54,11 @@ the bar's left end, the access point at the right end.
 The cause
 ---------
 
-The detailed router works in boxes of 7 by 7 grid cells, which start at grid
-index 0 in iterations 0, 3, ..., at index -2 in iterations 1, 4, ... and at
-index -5 in iterations 2, 5, ... (so their edges lie on lines whose index
-modulo 7 is 0, 5 and 2). A worker cuts every wire it writes at its box's
+The detailed router works in boxes of 7 by 7 grid cells whose edges, from
+one iteration to the next, lie on the lines of index 0, 5 and 2 modulo 7
+(box offsets 0, -2 and -5; this was inferred, not read from the router's
+settings, and every wire cut on a pin found on the base lies on such a line:
+67 sites, of index 2, 5 and 0 modulo 7). A worker cuts every wire it writes at its box's
 edge. When a later worker of the same offset takes up that net, it finds the
 cut end inside its box lying on the pin's metal, adds the pin as a term, and
 then finds none of the pin's access points inside its box, since they lie on
@@ -68,8 +69,11 @@ was not traced; a likely reason is that their later iterations run only
 around markers, where an ECO round runs every worker near its new nets in
 iteration 0 and leaves hundreds of markers for iterations 1 and 2.
 
-So it is not the new neighbour's shapes, nor padding, nor stale pin access:
-it is a wire end that an earlier route left on a pin's M2 bar at a grid line.
+So the sites show no new neighbour and no padding at work; the stop follows
+a wire end that an earlier route left on a pin's M2 bar at a grid line.
+Whether the router's pin access of the old instances was recomputed was not
+examined. With those nets routed again, neither round of run eco-r4
+stopped (``runs/eco_r4.rst``).
 
 The fix
 -------
@@ -82,4 +86,5 @@ nets (67 sites; the SE, SI and D pins of SDFH flops); the two stopping pins
 are among them (``scan_enable_0_10`` at x = 5.130 um, and in ``eco_1.odb``
 ``net23567`` at x = 103.740 um). A stop that is still left is answered where
 it happens: the pin's own net loses its wires and the route starts again,
-up to three times, and the round's log and the run record count the stops.
+up to three times (four in a round), and the round's log and the run record
+count the stops.
