@@ -54,7 +54,7 @@ $(BUILD)/place.sum: $(BUILD)/floorplan.sum FORCE
 	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl constraints/func.sdc $<
 
 $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/cts_mirror.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl constraints/func.sdc $<
 
 $(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
 	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/route_repair.tcl flow/lib/layout_edit.tcl constraints/func.sdc $<

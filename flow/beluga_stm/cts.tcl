@@ -77,7 +77,30 @@ foreach {port value} $test_controls {
 }
 
 detailed_placement
-optimize_mirroring
+
+# MIRRORING
+# optimize_mirroring tries the cells in the order of the nets' addresses,
+# and this session numbers the hold buffers differently from run to run,
+# so the same layout took other orientations in runs release-r4 to
+# release-r6. It runs in a process of its own on the layout as DEF, with
+# the address layout fixed, and its orientations are copied back.
+write_def $build_dir/4_cts_legal.def
+exec setarch [exec uname -m] -R openroad -no_init -exit flow/beluga_stm/cts_mirror.tcl \
+  > $build_dir/logs/cts_mirror.log 2>@1
+set block [ord::get_db_block]
+set orients [open $build_dir/4_cts_orients.txt]
+while {[gets $orients line] >= 0} {
+  lassign $line name orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: $name of the mirrored layout is not in the database"
+  }
+  if {[$inst getOrient] ne $orient} {
+    $inst setLocationOrient $orient
+  }
+}
+close $orients
+file delete $build_dir/4_cts_legal.def
 check_placement -verbose
 global_connect
 
