@@ -7,8 +7,12 @@
 #   check counts them (fill, tap and decap cells left out), with the
 #   resized cells that also moved named, since sign-off counts those in
 #   both columns.
+# - the coupling capacitance between clock nets and signal nets in the
+#   base's and the ECO's extractions, added and removed, in total and for
+#   the clock net with the most added (a figure, not a limit).
 # Environment: METAL_BASE_DB, METAL_ECO_DB; METAL_LIST (optional) names a
-# file for the lists of nets and cells.
+# file for the lists of nets and cells; METAL_BASE_SPEF and METAL_ECO_SPEF
+# (optional, both or neither) the two extractions.
 source flow/lib/eco_edit.tcl
 set base_path $::env(METAL_BASE_DB)
 set eco_path $::env(METAL_ECO_DB)
@@ -128,6 +132,117 @@ dict for {name entry} $base_cells {
     incr removed
     lappend lists "cell removed $name"
   }
+}
+
+# COUPLING TO THE CLOCK NETS
+# By clock net, the coupling capacitance in fF to each signal net, read
+# from the clock net's own section of an extraction (OpenRCX writes each
+# coupling capacitor in the sections of both nets). A node of a pin
+# belongs to the net whose connections list it.
+proc clock_coupling {path clocks} {
+  set file [open $path]
+  fconfigure $file -buffersize 1048576
+  set names {}
+  set pin_nets {}
+  set caps {}
+  set net ""
+  set clock 0
+  set section ""
+  set nets 0
+  while {[gets $file line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -glob -- [lindex $fields 0] {
+      {\*D_NET} {
+        set net [dict get $names [lindex $fields 1]]
+        set clock [dict exists $clocks $net]
+        set section ""
+        incr nets
+      }
+      {\*CONN} { set section conn }
+      {\*CAP} { set section cap }
+      {\*RES} - {\*END} { set section "" }
+      {\*I} - {\*P} {
+        if {$section eq "conn"} {
+          dict set pin_nets [lindex $fields 1] $net
+        }
+      }
+      {\**} {
+        if {$net eq "" && [llength $fields] == 2} {
+          dict set names [lindex $fields 0] [lindex $fields 1]
+        }
+      }
+      default {
+        if {$section eq "cap" && $clock && [llength $fields] == 4} {
+          dict lappend caps $net [lindex $fields 2] [lindex $fields 3]
+        }
+      }
+    }
+  }
+  close $file
+  if {!$nets} {
+    error "clock_coupling: no net section in $path"
+  }
+  set table {}
+  dict for {clock entries} $caps {
+    foreach {node value} $entries {
+      if {[dict exists $pin_nets $node]} {
+        set other [dict get $pin_nets $node]
+      } else {
+        set other [dict get $names [lindex [split $node :] 0]]
+      }
+      if {![dict exists $clocks $other]} {
+        dict set table $clock $other [expr {[value_of $table $clock $other] + $value * 1000.0}]
+      }
+    }
+  }
+  return $table
+}
+
+# A value of a nested dictionary, 0.0 where there is none
+proc value_of {table args} {
+  if {[dict exists $table {*}$args]} {
+    return [dict get $table {*}$args]
+  }
+  return 0.0
+}
+
+if {[info exists ::env(METAL_BASE_SPEF)] || [info exists ::env(METAL_ECO_SPEF)]} {
+  set clocks {}
+  dict for {name entry} $base_nets {
+    if {[lindex $entry 0] eq "CLOCK"} {
+      dict set clocks $name 1
+    }
+  }
+  set base_coupling [clock_coupling $::env(METAL_BASE_SPEF) $clocks]
+  set eco_coupling [clock_coupling $::env(METAL_ECO_SPEF) $clocks]
+  set totals [dict create base 0.0 eco 0.0 added 0.0 removed 0.0]
+  set worst_clock ""
+  set worst [list 0.0 0.0]
+  dict for {clock -} $clocks {
+    set before [expr {[dict exists $base_coupling $clock] ? [dict get $base_coupling $clock] : {}}]
+    set after [expr {[dict exists $eco_coupling $clock] ? [dict get $eco_coupling $clock] : {}}]
+    set coupling_added 0.0
+    set coupling_removed 0.0
+    foreach other [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+      set delta [expr {[value_of $after $other] - [value_of $before $other]}]
+      if {$delta > 0} {
+        set coupling_added [expr {$coupling_added + $delta}]
+      } else {
+        set coupling_removed [expr {$coupling_removed - $delta}]
+      }
+      dict set totals base [expr {[dict get $totals base] + [value_of $before $other]}]
+      dict set totals eco [expr {[dict get $totals eco] + [value_of $after $other]}]
+    }
+    dict set totals added [expr {[dict get $totals added] + $coupling_added}]
+    dict set totals removed [expr {[dict get $totals removed] + $coupling_removed}]
+    if {$coupling_added > [lindex $worst 0]} {
+      set worst [list $coupling_added $coupling_removed]
+      set worst_clock $clock
+    }
+  }
+  puts [format "coupling: clock nets to signal nets %.1f fF in the base, %.1f fF in the ECO layout, %.1f fF added, %.1f fF removed" \
+    [dict get $totals base] [dict get $totals eco] [dict get $totals added] [dict get $totals removed]]
+  puts [format "coupling: most added on %s, %.1f fF added, %.1f fF removed" $worst_clock {*}$worst]
 }
 
 dict with counts {}

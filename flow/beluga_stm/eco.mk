@@ -79,14 +79,15 @@ eco-signoff: $(ECO_DIR)/6_final.gds
 	  $(OPENROAD_RUN) scripts/check_macros_frozen.tcl > $(ECO_CHECKS)/macros.log 2>&1 || status=1; \
 	grep -E "^(FAIL|PASS|macros)" $(ECO_CHECKS)/macros.log; \
 	METAL_BASE_DB=$(BASE_DIR)/6_final.odb METAL_ECO_DB=$(ECO_DIR)/6_final.odb METAL_LIST=$(ECO_CHECKS)/metal_list.txt \
+	  METAL_BASE_SPEF=$(BASE_DIR)/6_final.spef METAL_ECO_SPEF=$(ECO_DIR)/6_final.spef \
 	  $(OPENROAD_RUN) scripts/check_eco_metal.tcl > $(ECO_CHECKS)/metal.log 2>&1 || status=1; \
-	grep -E "^(FAIL|PASS|metal|cells)" $(ECO_CHECKS)/metal.log | head -20; \
+	grep -E "^(FAIL|PASS|metal|cells|coupling)" $(ECO_CHECKS)/metal.log | head -20; \
 	scripts/scan_shift.sh $(ECO_DIR)/final.v $(ECO_CHECKS)/scan_shift || status=1; \
 	exit $$status
 
 # The frozen macro check must fail on an ECO layout with a moved and a
 # mirrored macro, and the clock-wire check on one with a clock net's wire
-# changed.
+# changed or with an extraction that holds no net.
 eco-checks-bad: $(ECO_DIR)/6_final.odb
 	@mkdir -p $(ECO_CHECKS)
 	GOOD_DB=$< BAD_DB=$(ECO_CHECKS)/macro_moved.odb $(OPENROAD_RUN) tests/cases/eco_macro_moved.tcl > $(ECO_CHECKS)/macro_moved.log 2>&1
@@ -99,3 +100,8 @@ eco-checks-bad: $(ECO_DIR)/6_final.odb
 	  $(OPENROAD_RUN) scripts/check_eco_metal.tcl > $(ECO_CHECKS)/clock_wire_changed_check.log 2>&1; then \
 	  echo "check_eco_metal passed a layout with a changed clock wire"; exit 1; fi
 	@grep "^FAIL" $(ECO_CHECKS)/clock_wire_changed_check.log
+	@if METAL_BASE_DB=$(BASE_DIR)/6_final.odb METAL_ECO_DB=$< \
+	  METAL_BASE_SPEF=$(BASE_DIR)/6_final.spef METAL_ECO_SPEF=tests/cases/spef_without_nets.spef \
+	  $(OPENROAD_RUN) scripts/check_eco_metal.tcl > $(ECO_CHECKS)/coupling_bad_check.log 2>&1; then \
+	  echo "check_eco_metal passed an extraction without nets"; exit 1; fi
+	@grep "no net section" $(ECO_CHECKS)/coupling_bad_check.log
