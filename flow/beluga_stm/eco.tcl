@@ -29,11 +29,16 @@ set prefix "eco round $round"
 # "Flow margins"): the round repairs against its own extraction, and
 # sign-off's extraction of the final layout differs from it by a few ps and
 # percent, so the round aims below the second stepping's limits.
-set hold_margin 5                ;# ps of hold slack over the 10 ps uncertainty
-set slew_margin 10               ;# percent under the 90 ps data transition
+# The second round's route is the last, so its repair aims 1 ps of hold
+# and 2% of slew further in, which that route takes back (release-r6: hold
+# 5.02 ps repaired and 4.80 ps routed; release-r4 and release-r5 left data
+# slews of 83.2 ps and 83.1 ps).
+set hold_margin [expr {$round == 1 ? 5 : 6}]    ;# ps of hold slack over the 10 ps uncertainty
+set slew_margin [expr {$round == 1 ? 10 : 12}]  ;# percent under the 90 ps data transition
 set hold_buffer_percent 2        ;# of all instances, within the touch budget
 set leftover_cell BUFx2_ASAP7_75t_R
 set leftover_passes 4
+set leftover_setup_room 25       ;# ps of setup slack that a leftover buffer may take
 set route_adjustment 0.25
 set route_attempts 4             ;# a stop on a pin without access point, handled
 
@@ -97,13 +102,20 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 
 # LEFTOVER HOLD MISSES
 # repair_timing -hold can give up on a few endpoints (RSZ-0064). Each one
-# gets a buffer of its own right before the capturing pin.
+# below the margin gets a buffer of its own right before the capturing
+# pin, unless its setup slack could not take the buffer.
 for {set pass 1} {$pass <= $leftover_passes} {incr pass} {
   # Each endpoint's path is its worst over the corners.
   set misses {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $leftover_setup_room} {
+      puts [format "%s: pass %d leaves %s, hold %.2f ps, setup %.2f ps" $prefix $pass \
+        [get_full_name $pin] [get_property $path slack] $setup_slack]
       continue
     }
     dict set misses [get_full_name $pin] 1
@@ -206,8 +218,12 @@ puts [format "%s: %d signal nets lose their wires, %d of them for a wire end on 
   $prefix [dict size $touched_nets] $cut_rerouted]
 global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
 
-# The clock tree's wires are held as fixed metal while the router works,
-# so that no worker rips one up, and given back after.
+# The tracks beside the clock wires are kept clear while the round's nets
+# route, and the clock tree's wires are held as fixed metal, so that no
+# worker rips one up; both are given back after.
+set keepouts [clock_keepouts $block $eco_keepout_layers $eco_keepout_tracks]
+set keepouts [check_keepouts $block $keepouts $reports/eco_${round}_keepouts]
+puts "$prefix: [llength $keepouts] keep-outs beside the clock wires"
 set kept [hold_clock_wires $block]
 puts "$prefix: [dict size $kept] clock nets hold their wires"
 set start_time [clock seconds]
@@ -215,6 +231,9 @@ set stops [route_edited $block $reports/eco_${round}_drt.rpt $prefix $route_atte
 puts [format "%s: detailed route %d s, %d stops on a pin without access point" \
   $prefix [expr {[clock seconds] - $start_time}] [llength $stops]]
 release_clock_wires $block $kept
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # FILL
 place_fill $vt_flavors

@@ -204,9 +204,14 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   }
   global_route -end_incremental -congestion_report_file $reports/eco_clean_${pass}_congestion.rpt
   set markers $reports/eco_clean_${pass}_drt.rpt
+  set clock_keepouts [check_keepouts $block [clock_keepouts $block $eco_keepout_layers $eco_keepout_tracks] \
+    $reports/eco_clean_${pass}_keepouts]
   set kept [hold_clock_wires $block]
   lappend stops {*}[route_edited $block $markers "$prefix pass $pass" 3]
   release_clock_wires $block $kept
+  foreach keepout $clock_keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
 }
 # CLEARANCE TO THE HELD CLOCK WIRES
 # The router's own check on the whole layout, in a session of its own
@@ -301,10 +306,12 @@ for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
   }
   global_route -end_incremental -congestion_report_file $reports/eco_clean_clearance_${pass}_congestion.rpt
   set markers $reports/eco_clean_clearance_${pass}_drt.rpt
+  set clock_keepouts [check_keepouts $block [clock_keepouts $block $eco_keepout_layers $eco_keepout_tracks] \
+    $reports/eco_clean_clearance_${pass}_keepouts]
   set kept [hold_clock_wires $block]
   lappend stops {*}[route_edited $block $markers "$prefix clearance $pass" 3]
   release_clock_wires $block $kept
-  foreach keepout $keepouts {
+  foreach keepout [concat $keepouts $clock_keepouts] {
     odb::dbObstruction_destroy $keepout
   }
   puts "$prefix: clearance $pass kept the rerouted nets out of [llength $keepouts] marker boxes"

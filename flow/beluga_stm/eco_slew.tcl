@@ -14,7 +14,7 @@ set prefix "eco slew"
 # take its twin too: its clock pin and the tree stay. The stage writes
 # 5_slew.odb without extracting again, which the finishing stage streams.
 set slew_limit 90.0              ;# ps, the second stepping's data transition
-set slew_margin 10               ;# percent, as in the rounds
+set slew_margin 10               ;# percent
 set slew_target [expr {$slew_limit * (1 - $slew_margin / 100.0)}]
 
 eco_load $eco_dir/5_clean.odb constraints/eco_func.sdc $eco_dir/5_clean.spef

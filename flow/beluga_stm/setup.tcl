@@ -60,6 +60,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+# The ECO keeps its nets off the two nearest tracks beside the clock wires
+# on these layers, the leaf wires' M3 included.
+set eco_keepout_layers {M3 M7}
+set eco_keepout_tracks 2
 
 # POWER
 set rail_width 0.018

@@ -281,3 +281,268 @@ proc pin_cut_nets {block} {
   }
   return $found
 }
+
+# KEEP-OUT BESIDE THE CLOCK WIRES
+# While the ECO's nets route, the nearest tracks (one or two) on either
+# side of each clock wire of the given layers are blocked, so that no new
+# wire runs alongside the tree's metal and adds to its coupling. A
+# keep-out stops short of every shape that stays (wires, vias, straps,
+# other keep-outs) and of the macros on their own layers. It is cut where
+# such a shape comes closer than the spacing across the track, and around
+# each end of a shape on the next track, which the line-end rules reach.
+# The layers are a range {first last}. Runs and pieces shorter than
+# min_run (database units) are left open. Returns the obstructions.
+proc clock_keepouts {block layer_range {tracks 1} {min_run 500}} {
+  set tech [ord::get_db_tech]
+  set bin 4000
+  lassign [lmap name $layer_range {[$tech findLayer $name] getRoutingLevel}] low high
+  set rules {}
+  set layer_names {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {[$layer getType] ne "ROUTING" || $level < $low || $level > $high} {
+      continue
+    }
+    lappend layer_names [$layer getName]
+    dict set rules [$layer getName] [list [expr {[$layer getDirection] eq "HORIZONTAL"}] \
+      [$layer getWidth] [$layer getSpacing] [$layer getPitch]]
+  }
+
+  # Metal that stays, by layer, track and bin along the track, each
+  # {along_lo along_hi across_lo across_hi}
+  set kept {}
+  set runs {}
+  set via_boxes {}
+  set add_kept {{name x1 y1 x2 y2} {
+    upvar 1 rules rules kept kept bin bin
+    lassign [dict get $rules $name] horizontal width spacing pitch
+    if {$horizontal} {
+      set shape [list $x1 $x2 $y1 $y2]
+    } else {
+      set shape [list $y1 $y2 $x1 $x2]
+    }
+    lassign $shape a1 a2 c1 c2
+    set reach [expr {$spacing + $width}]
+    for {set track [expr {($c1 - $reach) / $pitch}]} {$track <= ($c2 + $reach) / $pitch} {incr track} {
+      for {set column [expr {$a1 / $bin}]} {$column <= $a2 / $bin} {incr column} {
+        dict lappend kept "$name $track $column" $shape
+      }
+    }
+  }}
+  foreach net [$block getNets] {
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [wire_shape_list $wire] {
+        lassign $shape kind object
+        if {$kind eq "segment"} {
+          lassign $shape - layer x1 y1 x2 y2
+          set name [$layer getName]
+          if {[dict exists $rules $name]} {
+            apply $add_kept $name $x1 $y1 $x2 $y2
+            if {$clock} {
+              lappend runs [list $name $x1 $y1 $x2 $y2]
+            }
+          }
+          continue
+        }
+        lassign $shape - via x y
+        if {![dict exists $via_boxes $via]} {
+          set boxes {}
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [dict exists $rules [$layer getName]]} {
+              lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+          dict set via_boxes $via $boxes
+        }
+        foreach box [dict get $via_boxes $via] {
+          lassign $box name x1 y1 x2 y2
+          apply $add_kept $name [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        foreach name $layers {
+          if {[dict exists $rules $name]} {
+            apply $add_kept $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+      }
+    }
+  }
+  # A macro blocks the layers of its pins and obstructions.
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    set layers {}
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [dict exists $rules [$layer getName]]} {
+        dict set layers [$layer getName] 1
+      }
+    }
+    set box [$inst getBBox]
+    foreach name [dict keys $layers] {
+      apply $add_kept $name [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+        [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]
+    }
+  }
+
+  # KEEP-OUTS
+  set die [$block getDieArea]
+  set obstructions {}
+  foreach run $runs {
+    lassign $run name x1 y1 x2 y2
+    lassign [dict get $rules $name] horizontal width spacing pitch
+    if {$horizontal} {
+      lassign [list $x1 $x2 $y1 $y2] a1 a2 c1 c2
+      lassign [list [$die xMin] [$die xMax]] low high
+    } else {
+      lassign [list $y1 $y2 $x1 $x2] a1 a2 c1 c2
+      lassign [list [$die yMin] [$die yMax]] low high
+    }
+    if {$a2 - $a1 < $min_run || $a2 - $a1 <= $c2 - $c1} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    set reach [expr {$spacing + $width}]
+    set gap_along [expr {$pitch + $spacing}]
+    set strips {}
+    for {set track 1} {$track <= $tracks} {incr track} {
+      set offset [expr {$track * $spacing + ($track - 1) * $width}]
+      lappend strips [expr {$c2 + $offset}] [expr {$c2 + $offset + $width}] \
+        [expr {$c1 - $offset - $width}] [expr {$c1 - $offset}]
+    }
+    foreach {s1 s2} $strips {
+      set cuts {}
+      for {set track [expr {($s1 - $reach) / $pitch}]} {$track <= ($s2 + $reach) / $pitch} {incr track} {
+        for {set column [expr {$a1 / $bin - 1}]} {$column <= $a2 / $bin + 1} {incr column} {
+          if {![dict exists $kept "$name $track $column"]} {
+            continue
+          }
+          foreach shape [dict get $kept "$name $track $column"] {
+            lassign $shape k1 k2 d1 d2
+            set gap [expr {max($d1 - $s2, $s1 - $d2)}]
+            if {$k2 + $gap_along <= $a1 || $k1 - $gap_along >= $a2 || $gap >= $reach} {
+              continue
+            }
+            if {$gap < $spacing} {
+              lappend cuts [list [expr {$k1 - $gap_along}] [expr {$k2 + $gap_along}]]
+            } else {
+              lappend cuts [list [expr {$k1 - $gap_along}] [expr {$k1 + $gap_along}]] \
+                [list [expr {$k2 - $gap_along}] [expr {$k2 + $gap_along}]]
+            }
+          }
+        }
+      }
+      set pieces {}
+      set start [expr {max($a1, $low)}]
+      set end [expr {min($a2, $high)}]
+      foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut k1 k2
+        if {$k1 - $start >= $min_run} {
+          lappend pieces [list $start [expr {min($k1, $end)}]]
+        }
+        set start [expr {max($start, $k2)}]
+      }
+      if {$end - $start >= $min_run} {
+        lappend pieces [list $start $end]
+      }
+      foreach piece $pieces {
+        lassign $piece p1 p2
+        if {$p2 - $p1 < $min_run} {
+          continue
+        }
+        if {$horizontal} {
+          lappend obstructions [odb::dbObstruction_create $block $layer $p1 $s1 $p2 $s2]
+          apply $add_kept $name $p1 $s1 $p2 $s2
+        } else {
+          lappend obstructions [odb::dbObstruction_create $block $layer $s1 $p1 $s2 $p2]
+          apply $add_kept $name $s1 $p1 $s2 $p2
+        }
+      }
+    }
+  }
+  return $obstructions
+}
+
+# The router's check of the layout with the keep-outs, in a session of its
+# own, finds the keep-outs that still break a rule against metal that
+# stays (line-end and corner rules at the ends of nearby wires); those
+# keep-outs are removed. Returns the rest.
+proc check_keepouts {block obstructions work} {
+  write_db $work.odb
+  exec env CHECK_DB=$work.odb CHECK_REPORT=$work.rpt \
+    openroad -no_init -exit flow/beluga_stm/eco_check.tcl > $work.log 2>@1
+  file delete $work.odb
+  set report [open $work.rpt]
+  set text [read $report]
+  close $report
+  set dbu [$block getDbUnitsPerMicron]
+  set bin 4000
+  set boxes {}
+  set count 0
+  foreach {-> sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {^violation type: .*\n\s*srcs:(.*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $text] {
+    incr count
+    if {[string first obstruction $sources] < 0} {
+      continue
+    }
+    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    lassign $box x1 y1 x2 y2
+    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+      for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+        dict lappend boxes "$layer $column $row" $box
+      }
+    }
+  }
+  if {$count != [regexp -all -line {^violation type:} $text]} {
+    error "check_keepouts: $count of [regexp -all -line {^violation type:} $text] markers in $work.rpt read"
+  }
+  set left {}
+  set removed 0
+  foreach obstruction $obstructions {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    set hit 0
+    for {set column [expr {([$box xMin] - 1) / $bin}]} {$column <= ([$box xMax] + 1) / $bin && !$hit} {incr column} {
+      for {set row [expr {([$box yMin] - 1) / $bin}]} {$row <= ([$box yMax] + 1) / $bin && !$hit} {incr row} {
+        if {![dict exists $boxes "$layer $column $row"]} {
+          continue
+        }
+        foreach marker [dict get $boxes "$layer $column $row"] {
+          lassign $marker x1 y1 x2 y2
+          if {$x1 <= [$box xMax] + 1 && $x2 >= [$box xMin] - 1 && $y1 <= [$box yMax] + 1 && $y2 >= [$box yMin] - 1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    } else {
+      lappend left $obstruction
+    }
+  }
+  puts "check_keepouts: $removed of [llength $obstructions] keep-outs removed for the markers in $work.rpt"
+  return $left
+}
