@@ -273,3 +273,36 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 70,694 / 71,966
      - 11,306 / 11,410
      - ``release_r6.rst``
+   * - repeat-cts
+     - dddf836 (two clock-tree stages from release-r6's ``3_place.odb``), 14 threads
+     - clock tree and global route, each twice: identical ``4_cts.odb``; global route's DEF and guides identical, files not
+     - -26.9 at global route
+     - 
+     - 
+     - none
+     - 
+     - 
+     - 
+     - ``base_repeat.rst``
+   * - ko-1, ko-2
+     - trials before aa2f64f, on rebuild-r1's base
+     - ECO round 1 with keep-outs on M4 to M7 (ko-1) and M3 to M7 (ko-2): ``clk`` 347.6 and 348.5 ps at SS against 349.8 ps without
+     - +31.8 / +32.2
+     - 
+     - -1.51 / -1.26 (round's own)
+     - 
+     - 0 markers
+     - 
+     - 
+     - ``eco_keepout.rst``
+   * - ko-a, ko-b
+     - trials of aa2f64f's flow, on release-r6's base, 7 threads
+     - ECO with keep-outs, one track (round 1 only) and two tracks (whole ECO): ``clk`` 345.8 and 345.4 ps at SS over a base at 345.1 ps
+     - +33.9 (ko-b)
+     - 0
+     - +5.44 (ko-b, its own extraction)
+     - 
+     - 0 markers
+     - 
+     - 
+     - ``eco_keepout.rst``
