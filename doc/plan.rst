@@ -509,16 +509,16 @@ figure. Each margin and its reason:
        margin covers the reroute of the nets that it changes
    * - ECO rounds and their threshold swap
      - hold 5 ps over the 10 ps uncertainty, slew 10% under 90 ps (81 ps);
-       the second round 6 ps and 12%
+       the second and third rounds 6 ps and 12%
      - each round times its own extraction, and sign-off's extraction of the
        final layout differs from it; the final worst data slew and hold keep
        that room for the extraction of the next stepping. The second round's
-       route is the last, and it took back 0.2 ps of hold (release-r6) and
-       up to 2 ps of slew (release-r4, release-r5)
+       route took back 0.2 ps of hold in release-r6 and 2.9 ps in
+       release-r7, so a third round repairs on its routed extraction
    * - ECO routes, clock insertion delay
      - at most 2 ps over the base's, for ``clk`` and ``clk_axi`` at SS; the
-       two nearest tracks on either side of each clock wire on M3 to M7 are
-       kept clear while the ECO's nets route
+       nearest track on either side of each clock wire on M3 to M7 is kept
+       clear while the ECO's nets route
      - the ECO keeps every clock wire, so it changes the insertion delay only
        by the coupling of its own wires to the tree: 4.0 ps in release 1.1
        and 6.7 ps in run eco-r5, against the specification's 350 ps over a

@@ -33,15 +33,19 @@ $(ECO_DIR)/eco_finish.sum: $(ECO_DIR)/eco_slew.sum FORCE
 	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/finish.tcl $(FLOW)/stream.sh $<
 
 # STAGES
-# Two rounds: the second mends what the first left on its own extraction.
+# Three rounds: each later one mends what the round before left on its
+# own extraction.
 $(ECO_DIR)/eco_1.odb: $(ECO_DIR)/eco.sum $(BASE_DIR)/6_final.odb
 	@mkdir -p $(ECO_LOGS)
 	ECO_ROUND=1 $(ECO_RUN) $(FLOW)/eco.tcl > $(ECO_LOGS)/eco_1.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_1.log; exit 1)
 
-$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco.sum $(ECO_DIR)/eco_1.odb
+$(ECO_DIR)/eco_2.odb: $(ECO_DIR)/eco.sum $(ECO_DIR)/eco_1.odb
 	ECO_ROUND=2 $(ECO_RUN) $(FLOW)/eco.tcl > $(ECO_LOGS)/eco_2.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_2.log; exit 1)
 
-# The second round's router markers, then the threshold swap of its last
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco.sum $(ECO_DIR)/eco_2.odb
+	ECO_ROUND=3 $(ECO_RUN) $(FLOW)/eco.tcl > $(ECO_LOGS)/eco_3.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_3.log; exit 1)
+
+# The rounds' router markers, then the threshold swap of its last
 # slew drivers
 $(ECO_DIR)/5_clean.odb: $(ECO_DIR)/eco_clean.sum $(ECO_DIR)/5_route.odb
 	$(ECO_RUN) $(FLOW)/eco_clean.tcl > $(ECO_LOGS)/eco_clean.log 2>&1 || (tail -20 $(ECO_LOGS)/eco_clean.log; exit 1)

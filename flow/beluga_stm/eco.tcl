@@ -10,18 +10,18 @@ set reports $eco_dir/reports
 file mkdir $reports
 
 # ROUNDS
-# The first round starts from the base layout and its extraction. The
-# second starts from the first round's layout and mends what is left, and
-# its result is what the finishing stage streams.
+# The first round starts from the base layout and its extraction, and
+# each later one from the round before it, mending what that round's own
+# route left. The last round's result is what the clean-up takes.
+set last_round 3
 if {$round == 1} {
   set start_db $base_dir/6_final.odb
   set start_spef $base_dir/6_final.spef
-  set result eco_1
 } else {
   set start_db $eco_dir/eco_[expr {$round - 1}].odb
   set start_spef $eco_dir/eco_[expr {$round - 1}].spef
-  set result 5_route
 }
+set result [expr {$round == $last_round ? "5_route" : "eco_$round"}]
 set prefix "eco round $round"
 
 # ECO SETTINGS
@@ -29,10 +29,13 @@ set prefix "eco round $round"
 # "Flow margins"): the round repairs against its own extraction, and
 # sign-off's extraction of the final layout differs from it by a few ps and
 # percent, so the round aims below the second stepping's limits.
-# The second round's route is the last, so its repair aims 1 ps of hold
-# and 2% of slew further in, which that route takes back (release-r6: hold
-# 5.02 ps repaired and 4.80 ps routed; release-r4 and release-r5 left data
-# slews of 83.2 ps and 83.1 ps).
+# The later rounds aim 1 ps of hold and 2% of slew further in, which
+# their routes take back (release-r6: hold 5.02 ps repaired and 4.80 ps
+# routed). A round's repair estimates the wires of the nets that it
+# changes, and in release-r7 the second round's route left hold at 3.12 ps
+# against 6.01 ps repaired, and 25 data pins over 81 ps after the
+# clean-up. A third round repairs on the second round's routed
+# extraction, where it changes few nets and its estimate holds.
 set hold_margin [expr {$round == 1 ? 5 : 6}]    ;# ps of hold slack over the 10 ps uncertainty
 set slew_margin [expr {$round == 1 ? 10 : 12}]  ;# percent under the 90 ps data transition
 set hold_buffer_percent 2        ;# of all instances, within the touch budget

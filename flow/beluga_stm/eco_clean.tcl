@@ -184,9 +184,9 @@ proc shift_in_row {block inst site} {
 # REROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 remove_fillers
-# The markers of both rounds: the second round's route does not look again
-# at the first round's markers away from its own nets.
-set markers [list $reports/eco_1_drt.rpt $reports/eco_2_drt.rpt]
+# The markers of every round: a round's route does not look again at the
+# earlier rounds' markers away from its own nets.
+set markers [list $reports/eco_1_drt.rpt $reports/eco_2_drt.rpt $reports/eco_3_drt.rpt]
 set stops {}
 for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   set names [marker_nets $markers $block]

@@ -60,10 +60,13 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
-# The ECO keeps its nets off the two nearest tracks beside the clock wires
-# on these layers, the leaf wires' M3 included.
+# The ECO keeps its nets off the nearest track beside the clock wires on
+# these layers, the leaf wires' M3 included. A second track took 0.3 ps
+# more off clk's insertion in the first round (345.5 ps against 345.8 ps
+# on a 345.1 ps base), and it closes four tracks along every clock wire
+# to the ECO's nets, which then route round them.
 set eco_keepout_layers {M3 M7}
-set eco_keepout_tracks 2
+set eco_keepout_tracks 1
 
 # POWER
 set rail_width 0.018
