@@ -110,9 +110,58 @@ and route guides written from the two ``5_1_grt.odb`` are identical (md5
 60ad915d...): the repair numbered its objects differently, as the tree's
 repair did before mirroring.
 
-What was not established
-------------------------
+Detailed routing and the later stages
+-------------------------------------
 
-Detailed routing, the repair on extracted routes and the clean-up were not
-run twice from identical input, so whether the numbering that still
-differs reaches the routed layout is not known.
+Release-r7 and release-r8 built the base of one flow (commits aa2f64f and
+0a2901e differ only in ECO settings) on two machines of the same kind.
+Their written results agree through global routing as DEF, and their
+database files do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - release-r7
+     - release-r8
+   * - ``3_place.odb``
+     - md5 7edeb322...
+     - the same
+   * - ``4_cts.odb``, its DEF, orientations
+     - 85aec9ca..., 4e908714..., 26,277 mirrored
+     - 8231b0fe..., the same DEF, the same orientations (1b90c5c3...)
+   * - ``5_1_grt.odb``, its DEF and guides
+     - other file, 1f50b50c... and 0438a454...
+     - f7472c70..., the same DEF and guides
+   * - base sign-off: setup at SS, hold at SS / TT / FF
+     - +34.8 ps; +15.4 / +7.3 / +3.9 ps
+     - +39.0 ps; +14.5 / +6.8 / +3.1 ps
+   * - placed cells, hold buffers, ``clk`` insertion at SS
+     - 70,697; 3,967; 344.5 ps
+     - 70,694; 3,966; 344.6 ps
+
+So the layouts part after global routing although the layouts going in
+are the same. To find the step, release-r8's own ``5_1_grt.odb`` was
+copied to a folder of its own and the base's later scripts were run on it
+at 14 threads (``route.tcl``, ``route_repair.tcl``, ``route_clean.tcl``,
+``route_vt.tcl``, 04:05 to 05:01, beside release-r8's ECO rounds at a
+lower CPU priority). Every database written matched release-r8's byte for
+byte (``5_2_droute.odb`` bf9067f9..., ``5_2_route.odb`` a44fbb87...,
+``5_3_repair.odb`` b3f8b2ba..., ``5_4_setup.odb`` 228c9cb5...), and the
+route log matched line for line but for run times.
+
+The detailed router, the repair on the extracted routes and the
+threshold swap therefore repeat from one database file. What they do not
+see in a DEF is the order of the objects in the file: the tree's and the
+global-route stage's repairs number their new buffers and nets
+differently from run to run (section "Cause"), and we infer that the
+router or the repair after it follows that order. Release-r7's files were
+lost with its machine, so the first later stage whose results part was
+not seen. The step lies in the tool, in the
+repairs of ``cts.tcl`` and ``global_route.tcl``, which take no seed. The
+spread left between two builds is the table's last two rows: 4.2 ps of
+setup and 0.8 ps of hold at FF.
+
+Not yet tried: each of those two stages writing its result as DEF and
+reading it into a new database, which would number the objects in the
+DEF's order, as the mirroring step does with its orientations.

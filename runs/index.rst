@@ -306,3 +306,14 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 
      - 
      - ``eco_keepout.rst``
+   * - release-r7
+     - aa2f64f, 14 threads, empty build folder
+     - candidate release 1.2, cut off when the machine was shut down during the ECO's sign-off: base SIGNOFF PASS, every own check of the base passed; ECO built, its slew stage leaving 93.94 ps against 90 ps; ECO sign-off and views not run
+     - +34.8 / not signed off
+     - 0
+     - +3.9 (base FF) / +3.12 (ECO, its own extraction)
+     - none
+     - 2 clock-signal markers left by the ECO's clean-up
+     - 70,697 / not counted
+     - 11,307 / not counted
+     - ``release_r7.rst``
