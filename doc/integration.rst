@@ -20,7 +20,9 @@ hand-off. The ECO revision is rebuilt as an incremental ECO on the base (section
 revision, incremental flow" below). Release 1.1 (commit 96f2c5a, run
 release-r6) signs off both revisions, their own checks and their views in
 one ``make signoff`` from an empty build folder; that section gives its
-figures of both revisions. The base revision rebuilt from an empty build
+figures of both revisions, which stay the hand-off. The ECO flow has
+changed since (keep-outs beside the clock wires, a third round), but no
+release run of it has signed off the ECO revision yet. The base revision rebuilt from an empty build
 folder (runs rebuild-r1 and release-r4 to release-r6) gave SIGNOFF PASS
 with figures within 5 ps of those below.
 

@@ -317,3 +317,25 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 70,697 / not counted
      - 11,307 / not counted
      - ``release_r7.rst``
+   * - release-r8
+     - 0a2901e, 14 threads, empty build folder
+     - candidate release 1.2: base SIGNOFF PASS, every own check of the base passed; ECO rounds 1 to 3 built (``clk`` 346.0 ps at SS over a 344.6 ps base after round 3), clean-up stopped on an unrouted net with 3 clock-signal markers left; ECO not signed off
+     - +39.0 / not signed off
+     - 0
+     - +3.1 (base FF) / +6.01 (ECO round 3, its own extraction)
+     - none
+     - 3 clock-signal markers left by the ECO's clean-up
+     - 70,694 / not counted
+     - 11,306 / not counted
+     - ``release_r8.rst``
+   * - repeat-route
+     - 0a2901e, release-r8's ``5_1_grt.odb``, 14 threads
+     - base stages after global route run again: every database byte-identical to release-r8's
+     - 
+     - 
+     - 
+     - none
+     - 
+     - 70,694
+     - 
+     - ``base_repeat.rst``

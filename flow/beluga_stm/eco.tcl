@@ -240,8 +240,10 @@ foreach keepout $keepouts {
 
 # FILL
 place_fill $vt_flavors
-if {![design_is_routed]} {
-  error "$prefix: unrouted nets remain"
+# The nets left open are listed, and the layout is kept for a look.
+if {![design_is_routed -verbose]} {
+  write_db $eco_dir/${result}_open.odb
+  error "$prefix: unrouted nets remain, layout in ${result}_open.odb"
 }
 write_db $eco_dir/$result.odb
 

@@ -323,8 +323,10 @@ if {$clearance_left} {
 set left [llength [marker_nets $markers $block]]
 puts "$prefix: $left nets in the markers of $markers, [llength $stops] stops on a pin without access point"
 place_fill $vt_flavors
-if {![design_is_routed]} {
-  error "$prefix: unrouted nets remain"
+# The nets left open are listed, and the layout is kept for a look.
+if {![design_is_routed -verbose]} {
+  write_db $eco_dir/5_clean_open.odb
+  error "$prefix: unrouted nets remain, layout in 5_clean_open.odb"
 }
 
 # EXTRACTION

@@ -10,38 +10,41 @@ full scan and clock gating.
 
 ![routed beluga_stm](runs/beluga_stm_route_units.png)
 
-The routed base revision of run signoff-r3. Legend: window blue, spill orange,
-unexpected list green, the rest of the ordering unit purple, intake red, counter
-brown, TX queue pink, registers olive, port, clock and repair buffers grey,
-macros dark grey.
+The routed base revision of run release-r8. Legend: window
+blue, spill orange, unexpected list green, the rest of the ordering unit
+purple, intake red, counter brown, TX queue pink, registers olive, port,
+clock and repair buffers grey, macros dark grey.
 
-**Release 1.1 is commit 96f2c5a** (run release-r6,
-`runs/release_r6.rst`): one `make signoff NUM_THREADS=14
+**Release 1.1 is commit 96f2c5a** (run release-r6, `runs/release_r6.rst`),
+and it is still the release: one `make signoff NUM_THREADS=14
 SIGNOFF_FLAGS=--release` in a fresh clone whose build folder began empty
 gave **SIGNOFF PASS** for `beluga_stm` and for `beluga_stm_eco`, every own
 check of both revisions passed, and the views of both were written and
-passed their checks. The figures of the table below are all from that run.
-Later commits change only the documents and run records. Release 1.0
-(commit 1877945) is withdrawn for its ECO revision.
+passed their checks. The table below is that run's.
 
-Two earlier release runs came close: release-r4 (`runs/release_1_1.rst`)
-passed every part but not in one `make`, and release-r5
-(`runs/release_r5.rst`), one uninterrupted `make`, failed the ECO's
-sign-off on one corner-spacing marker between a clock net and a rerouted
-signal net, which commit 96f2c5a clears.
+Release 1.2 is not made. It is to give the ECO revision room on `clk`
+insertion (at most 2 ps over its base), hold at FF (+5 ps) and data slew
+(81 ps). Two release runs were tried. Release-r7 (commit aa2f64f,
+`runs/release_r7.rst`) was cut off when its machine was shut down during
+the ECO's sign-off; its slew stage had left 93.9 ps, over the 90 ps limit.
+Release-r8 (commit 0a2901e, `runs/release_r8.rst`) gave SIGNOFF PASS for
+the base, and its ECO reached `clk` insertion 1.4 ps over the base and
+hold +6.01 ps after its third round (the round's own extraction), but
+stopped in the clean-up on a net left unrouted after three passes that
+did not clear three markers between clock and signal wires. Its ECO
+revision was not signed off.
 
-Release 1.0's SIGNOFF PASS for both revisions (run release-r3,
-`runs/release_1_0.rst`) held only because make found every stage already
-built in the build folder of runs signoff-r3 and eco-r3; rebuilt from an
-empty build folder (run rebuild-r1, `runs/rebuild_r1.rst`) its ECO revision
-fails. The ECO is now an incremental ECO that keeps every clock wire of the
-base: the rounds route only their own nets, and the clock tree's wires are
-held as FIXED wires of their own nets, so that the router keeps every rule
-from them (`runs/eco_r5.rst`). Its one weak figure is `clk` insertion at
-SS: 349.1 ps in release 1.1, 0.9 ps under the specification, and 347.2 ps,
-347.5 ps and 351.4 ps in runs release-r4, release-r5 and eco-r5 on bases
-under 1 ps apart, since the ECO does not steer the coupling of its new
-wires to the clock tree.
+Release 1.0 (commit 1877945) is withdrawn for its ECO revision: its SIGNOFF
+PASS (run release-r3, `runs/release_1_0.rst`) held only because make found
+every stage already built, and rebuilt from an empty build folder (run
+rebuild-r1, `runs/rebuild_r1.rst`) that ECO revision fails. The ECO is now
+an incremental ECO that keeps every clock wire of the base: the rounds route
+only their own nets, the clock tree's wires are held as FIXED wires of their
+own nets so that the router keeps every rule from them (`runs/eco_r5.rst`),
+and since commit aa2f64f the tracks beside every clock wire on M3 to M7 are
+kept clear while the ECO's nets route, so that the ECO adds almost no
+coupling to the tree (`runs/eco_keepout.rst`). The keep-outs are not
+yet in a release.
 
 ## Targets and results
 
@@ -130,40 +133,39 @@ Closed:
   for both revisions; `runs/release_r6.rst`, `runs/release_r5.rst`).
 
 Open:
-- The ECO's `clk` insertion at SS is left to the routes: 349.1 ps in
-  release 1.1 (0.9 ps under the specification's 350 ps), 347.2 ps in
-  release-r4, 347.5 ps in release-r5, 351.4 ps in run eco-r5 (over), on
-  bases under 1 ps apart. In eco-r5 all of the 6.7 ps rise over the base
-  came from the extraction (344.7 ps with the base's SPEF): new and
-  rerouted signal wires beside clock wires, about 270 fF more coupling to
-  clock nets and 64 fF less; one new net beside the `clk_regs` trunk alone
-  gave 1.7 ps. A trial on eco-r5's layout (`runs/eco_r5.rst`): the 77
-  nets with the most new coupling routed again with double spacing on M4
-  to M9 brought `clk` insertion to 348.1 ps at SS (20 minutes, 30.6 GB).
-  That layout was not signed off and the rule is not in the flow yet. A
-  second trial gave every net of an ECO round double spacing on M4 to M7
-  (`runs/release_r5.rst`): round 1's `clk` insertion read 345.8 ps, against
-  349.8 ps for eco-r5's round 1, at about three times the router's CPU
-  time; its round 2 was not completed (ended three times for want of
-  memory while it shared the machine with release runs).
-- Hold at FF sits just under the 5 ps margin that the ECO's rounds aim
-  at (+4.80 ps in release 1.1, +4.85 ps in release-r4, +4.37 ps in
-  release-r5); the worst data slew at SS meets the slew stage's 81 ps aim
-  in release 1.1 (81.0 ps) but missed it in release-r4 and release-r5
-  (83.2 ps, 83.1 ps). A likely cause, read from `flow/beluga_stm/eco.tcl`
-  and not tested: the rounds' pass for leftover hold endpoints buffers
-  only those below 0 ps, so an endpoint that `repair_timing -hold` leaves
-  between 0 and 5 ps stays there (the slew stage's own timing read 4.80 ps
-  in release 1.1).
-- The ECO clean-up's keep-outs (96f2c5a) have cleared the clock-to-signal
-  markers on two layouts (release-r5's in a trial, release 1.1's in one
-  pass); the router itself does not see those corners against a held clock
-  wire. The router reaches new buffers' pins under clock
-  wires without a marker of its own, so only the check in a session of its
-  own finds those shorts.
-- Runs of one flow at 14 threads on this machine gave base figures up to
-  0.8 ps apart (rebuild-r1 and release-r4 to release-r6), so ECO runs on two such
-  bases differ, and a record taken on one may not repeat.
+- Release 1.2 is not made (see above). Release 1.1's ECO revision stays
+  the hand-off, with `clk` insertion 349.1 ps at SS (4.0 ps over its base,
+  0.9 ps under the specification's 350 ps), hold +4.80 ps at FF and a
+  worst data slew of 81.0 ps.
+- Clock coupling. Since aa2f64f the ECO's nets route with the tracks
+  beside every clock wire on M3 to M7 kept clear (two tracks in aa2f64f,
+  the nearest one since 0a2901e), and the metal check reports the coupling
+  to clock nets that the ECO adds and removes. Trial ko-b (two tracks, a
+  whole ECO on release 1.1's base) read `clk` 345.4 ps over a 345.1 ps
+  base, and release-r8 (one track) 346.0 ps after its third round over a
+  344.6 ps base (`clk_axi` 307.1 over 307.0 ps). No ECO with keep-outs has
+  been signed off yet, and a keep-out that touches a pin's access is
+  dropped (117 to 121 of about 15,500 a route in release-r8).
+- Hold and slew. The leftover-hold pass now takes every endpoint under the
+  rounds' margin (aa2f64f), and a third round repairs on the second
+  round's routed extraction (0a2901e). In release-r7 the second round's
+  route left hold at 3.12 ps and the slew stage 93.9 ps, over the 90 ps
+  limit. In release-r8 the third round's route left hold at +6.01 ps and
+  4 data pins over 90 ps (worst 92.2 ps at `place20364/A`), none of them
+  among the second round's 3; we read this as each route pushing other
+  nets near the limit over it. The ECO did not get to its slew stage. Neither aim has been shown in a signed-off ECO.
+- ECO clean-up. In release-r8 three passes with the rerouted nets kept out
+  of the markers' boxes left three markers between clock and signal wires
+  on M3 (two corner spacings, one end-of-line keep-out), two of them at the
+  places that release-r7's clean-up also left, and the stage then stopped
+  on a net without wires. Which net is not known: the stage did not list
+  it. Since that run the ECO stages list the open nets and keep the layout.
+- The base built twice. Mirroring in the clock-tree stage now repeats
+  (dddf836), and from one global-route database the later stages repeat
+  byte for byte, but two builds still differ by 4.2 ps of setup and 0.8 ps
+  of hold at FF, because the repairs in the clock-tree and global-route
+  stages number their new objects differently from run to run, an order
+  that we infer the later stages follow (`runs/base_repeat.rst`).
 - Two mutants survive (18 and 106). Both change nothing at the ports, as
   `runs/bench.rst` explains, and no test answers them.
 
@@ -182,7 +184,7 @@ rumur (Debian package).
 | `make finish` | clock tree, routing, fill and the GDS |
 | `make signoff` | the whole flow from a clean build folder, the sign-off run and the project's own checks of the base, then the ECO revision with its own sign-off and checks, then the views of both revisions (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each part runs, and the target fails if any part failed |
 | `make signoff-base` | the base revision alone: flow, sign-off and own checks |
-| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/` (two rounds that reroute only their own nets and hold the clock tree's wires as FIXED wires, a clean-up of router markers, a threshold swap for slew, finish), and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks, the frozen-macro check and the metal check (`scripts/check_eco_metal.tcl`: signal and clock nets whose wires differ from the base's, failing on any clock net); `make eco-checks-bad` shows the macro and clock-wire checks failing on bad layouts |
+| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/` (three rounds that reroute only their own nets beside keep-outs along the clock wires and hold the clock tree's wires as FIXED wires, a clean-up of router markers, a threshold swap for slew, finish), and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks, the frozen-macro check and the metal check (`scripts/check_eco_metal.tcl`: signal and clock nets whose wires differ from the base's, failing on any clock net, and the coupling between clock and signal nets added and removed, from both extractions); `make eco-checks-bad` shows the macro and clock-wire checks failing on bad layouts and the metal check failing on an extraction without nets |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of one revision into `build/views/base/` (for the ECO: `VIEW_SOURCE=build/beluga_stm_eco VIEW_OUT=build/views/eco VIEW_CONSTRAINTS=constraints/eco_%.sdc`), each checked against the layout |
 | `make checks-bad` | each own check of the routed layout on a bad input, which it must fail |
 | `make route-units-image` | the routed layout with each unit in its colour (`runs/beluga_stm_route_units.png`) |
@@ -193,7 +195,19 @@ changes (scripts, constraints, the previous stage's or the revision's
 results, and the thread count), not their dates. The thread count is
 pinned: `NUM_THREADS` is 14 by default, and the release runs at 14; a stage
 built at another count is built again, since routing and repair results
-follow the count. Two runs at 14 threads on this machine still gave base
-figures up to 0.7 ps apart (runs rebuild-r1 and release-r4).
+follow the count.
+
+Builds of one commit at 14 threads gave different base figures (up to
+0.8 ps apart in runs rebuild-r1 and release-r4 to release-r6, and 4.2 ps of
+setup between release-r7 and release-r8). The first stage whose results
+parted was the clock tree's, at OpenROAD's `optimize_mirroring`, whose
+order follows the nets' addresses in memory; mirroring now runs in a
+process of its own on the stage's DEF, and four builds since gave the same
+DEF and route guides through global routing. The database files still
+differ there, because the tool's repairs in the clock-tree and
+global-route stages number their new buffers and nets differently from
+run to run. From one global-route database, detailed routing and every
+later base stage repeat byte for byte, so the spread that is left comes in
+with that numbering, a tool step that takes no seed (`runs/base_repeat.rst`).
 
 The design is flat, so there is no flat-timing script of its own.
