@@ -319,7 +319,7 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - ``release_r7.rst``
    * - release-r8
      - 0a2901e, 14 threads, empty build folder
-     - candidate release 1.2: base SIGNOFF PASS, every own check of the base passed; ECO rounds 1 to 3 built (``clk`` 346.0 ps at SS over a 344.6 ps base after round 3), clean-up stopped on an unrouted net with 3 clock-signal markers left; ECO not signed off
+     - candidate release 1.2: base SIGNOFF PASS, every own check of the base passed; ECO rounds 1 to 3 built (``clk`` 346.0 ps at SS over a 344.6 ps base after round 3), clean-up stopped with 4 clock nets left without wires and 3 clock-signal markers left; ECO not signed off
      - +39.0 / not signed off
      - 0
      - +3.1 (base FF) / +6.01 (ECO round 3, its own extraction)

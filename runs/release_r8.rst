@@ -122,4 +122,43 @@ their boxes:
 
 The first and third are the two that release-r7's clean-up left. The stage
 checked for open nets only after the last pass and did not name them.
-@DIAG@
+
+The open nets
+-------------
+
+The clean-up was run again by hand on a copy of this run's
+``5_route.odb`` and round reports (06:20 to 07:19, 14 threads, with the
+stage changed only to list open nets and keep the layout). It gave the
+same lines, marker for marker, and then:
+
+::
+
+   [WARNING ODB-0232] Net clknet_4_6_0_u_order.u_window.g_slot\[23\].slot_clk is not routed.
+   [WARNING ODB-0232] Net clknet_4_14_0_u_order.u_window.g_slot\[20\].slot_clk is not routed.
+   [WARNING ODB-0232] Net clknet_3_0_0_u_order.u_append.g_entry\[6\].entry_clk is not routed.
+   [WARNING ODB-0232] Net clknet_4_1__leaf_u_order.u_append.g_entry\[6\].entry_clk is not routed.
+   Error: eco_clean.tcl, 330 eco clean: unrouted nets remain, layout in 5_clean_open.odb
+
+The open nets are four clock nets, whose wires are there in
+``5_route.odb`` and gone in the kept layout, with the same number of route
+guides in both (35, 26, 16 and 23). One of them,
+``clknet_4_1__leaf_u_order.u_append.g_entry[6].entry_clk``, is the clock
+net of a short whose cell (``load_slew28938``) moved a site, and another is
+its parent; the other two are named in no marker. The clock-wire hold
+checks only the clock nets that have a wire when a route begins, so a
+clock net that lost its wire between two routes was passed over, and the
+step that removed the wires was not found: the databases between passes
+are not kept. The ECO's own metal check would have failed on it.
+
+What failed or was not checked
+------------------------------
+
+- The ECO revision was not finished, signed off or given views, so no
+  figure of it here is a sign-off figure.
+- The step of the clean-up that removed four clock wires is not known.
+  The next run should make the clock-wire hold fail on any clock net of
+  the base that has no wire, so that the stage stops at that step.
+- The three markers on M3 that came back through every clearance pass
+  were not looked at in the layout.
+- The slew stage did not run, so whether its threshold swap would have
+  brought the third round's 92.2 ps under 90 ps is not known.

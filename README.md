@@ -30,9 +30,9 @@ the ECO's sign-off; its slew stage had left 93.9 ps, over the 90 ps limit.
 Release-r8 (commit 0a2901e, `runs/release_r8.rst`) gave SIGNOFF PASS for
 the base, and its ECO reached `clk` insertion 1.4 ps over the base and
 hold +6.01 ps after its third round (the round's own extraction), but
-stopped in the clean-up on a net left unrouted after three passes that
-did not clear three markers between clock and signal wires. Its ECO
-revision was not signed off.
+stopped in the clean-up, whose three passes did not clear three markers
+between clock and signal wires and which left four clock nets without
+their wires. Its ECO revision was not signed off.
 
 Release 1.0 (commit 1877945) is withdrawn for its ECO revision: its SIGNOFF
 PASS (run release-r3, `runs/release_1_0.rst`) held only because make found
@@ -158,8 +158,11 @@ Open:
   of the markers' boxes left three markers between clock and signal wires
   on M3 (two corner spacings, one end-of-line keep-out), two of them at the
   places that release-r7's clean-up also left, and the stage then stopped
-  on a net without wires. Which net is not known: the stage did not list
-  it. Since that run the ECO stages list the open nets and keep the layout.
+  on open nets. The clean-up run again on a copy of that run's round-3
+  layout, listing them, showed four clock nets whose wires the clean-up
+  had removed; the clock-wire hold checks only clock nets that still have
+  a wire, so it did not stop at the step that removed them, which is not
+  yet known (`runs/release_r8.rst`).
 - The base built twice. Mirroring in the clock-tree stage now repeats
   (dddf836), and from one global-route database the later stages repeat
   byte for byte, but two builds still differ by 4.2 ps of setup and 0.8 ps
