@@ -146,18 +146,42 @@ guides in both (35, 26, 16 and 23). One of them,
 net of a short whose cell (``load_slew28938``) moved a site, and another is
 its parent; the other two are named in no marker. The clock-wire hold
 checks only the clock nets that have a wire when a route begins, so a
-clock net that lost its wire between two routes was passed over, and the
-step that removed the wires was not found: the databases between passes
-are not kept. The ECO's own metal check would have failed on it.
+clock net that lost its wire between two routes was passed over. The
+ECO's own metal check would have failed on it.
+
+A third run of the clean-up on the same copy (07:26 to 07:43, ended by
+hand once it had shown the step) counted the clock nets without a wire
+after each step of its passes:
+
+::
+
+   PROBE before start_incremental: 0 clock nets without wire
+   PROBE after wire destroy: 0 clock nets without wire
+   PROBE after end_incremental: 0 clock nets without wire
+   PROBE after route: 0 clock nets without wire
+   eco clean: clearance check 1, 9 markers between a clock net and a signal net, ...
+   PROBE before start_incremental: 0 clock nets without wire
+   PROBE after wire destroy: 0 clock nets without wire
+   PROBE after end_incremental: 4 clock nets without wire {clknet_4_6_0_u_order.u_window.g_slot\[23\].slot_clk} ...
+
+So ``global_route -end_incremental`` of the first clearance pass removed
+the four clock wires. That pass, unlike the rounds and the first marker
+pass, creates its obstructions over the markers' boxes and moves the cells
+of the three shorts before ``global_route -start_incremental``; the four
+nets include the clock net of one short and its parent; the other two
+are named in no marker, and where they run was not looked at. The fix to try next: create the
+marker boxes after the global route, as the rounds do with their
+keep-outs, and let the clock-wire hold fail on any clock net of the base
+without a wire, so that such a loss stops the stage where it happens.
+
 
 What failed or was not checked
 ------------------------------
 
 - The ECO revision was not finished, signed off or given views, so no
   figure of it here is a sign-off figure.
-- The step of the clean-up that removed four clock wires is not known.
-  The next run should make the clock-wire hold fail on any clock net of
-  the base that has no wire, so that the stage stops at that step.
+- Why the incremental global route removed those four clock wires was
+  not traced into the tool; the fix above is untried.
 - The three markers on M3 that came back through every clearance pass
   were not looked at in the layout.
 - The slew stage did not run, so whether its threshold swap would have

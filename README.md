@@ -161,8 +161,11 @@ Open:
   on open nets. The clean-up run again on a copy of that run's round-3
   layout, listing them, showed four clock nets whose wires the clean-up
   had removed; the clock-wire hold checks only clock nets that still have
-  a wire, so it did not stop at the step that removed them, which is not
-  yet known (`runs/release_r8.rst`).
+  a wire, so it did not stop there. A third run showed the step: the
+  incremental global route of the first clearance pass, which, unlike the
+  rounds', starts after the pass has put obstructions over the markers'
+  boxes and moved cells (`runs/release_r8.rst`). Moving those obstructions
+  after the global route is not yet tried.
 - The base built twice. Mirroring in the clock-tree stage now repeats
   (dddf836), and from one global-route database the later stages repeat
   byte for byte, but two builds still differ by 4.2 ps of setup and 0.8 ps
