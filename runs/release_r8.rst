@@ -166,13 +166,15 @@ after each step of its passes:
 
 So ``global_route -end_incremental`` of the first clearance pass removed
 the four clock wires. That pass, unlike the rounds and the first marker
-pass, creates its obstructions over the markers' boxes and moves the cells
-of the three shorts before ``global_route -start_incremental``; the four
-nets include the clock net of one short and its parent; the other two
-are named in no marker, and where they run was not looked at. The fix to try next: create the
-marker boxes after the global route, as the rounds do with their
-keep-outs, and let the clock-wire hold fail on any clock net of the base
-without a wire, so that such a loss stops the stage where it happens.
+pass, creates its obstructions over the markers' boxes before
+``global_route -start_incremental``. It also moves the cells of the three
+shorts there, as the first marker pass moved one cell without losing a
+clock wire. The four nets include the clock net of one short and its
+parent; the other two are named in no marker, and where they run was not
+looked at. The fix to try next: create the marker boxes after the global
+route, as the rounds do with their keep-outs, and let the clock-wire hold
+fail on any clock net of the base without a wire, so that such a loss
+stops the stage where it happens.
 
 
 What failed or was not checked

@@ -163,8 +163,8 @@ Open:
   had removed; the clock-wire hold checks only clock nets that still have
   a wire, so it did not stop there. A third run showed the step: the
   incremental global route of the first clearance pass, which, unlike the
-  rounds', starts after the pass has put obstructions over the markers'
-  boxes and moved cells (`runs/release_r8.rst`). Moving those obstructions
+  rounds' and the first marker pass's, starts after the pass has put
+  obstructions over the markers' boxes (`runs/release_r8.rst`). Moving those obstructions
   after the global route is not yet tried.
 - The base built twice. Mirroring in the clock-tree stage now repeats
   (dddf836), and from one global-route database the later stages repeat
