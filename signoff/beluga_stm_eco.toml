@@ -1,4 +1,4 @@
-include = "signoff/beluga_stm.limits.toml"
+include = "signoff/beluga_stm_eco.limits.toml"
 design = "design.json"
 patience = 2
 related_clocks = [["clk", "clk_axi"]]
@@ -11,10 +11,6 @@ eco = "build/beluga_stm_eco"
 synth = "$base/synth.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
-
-[[timing.clock]]
-name = ["*"]
-uncertainty_ns = [0.010, 0.033]
 
 [[mode]]
 name = "func"
