@@ -283,20 +283,6 @@ for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
   foreach name [shift_from_clock_markers [list $check] $block {Short {Cut Short}}] {
     dict set names $name 1
   }
-  # Any other marker (corner spacing, end-of-line keep-out) is one that
-  # the router does not see against a held clock wire while it routes: in
-  # run release-r5 the rerouted net came back to the same corner three
-  # times, without the patch that the base's route had put there. The net
-  # keeps out of the marker's box, an obstruction on its layer during the
-  # route, removed after it.
-  set keepouts {}
-  foreach marker $found {
-    lassign $marker clock layer x1 y1 x2 y2 signals type
-    if {$type in {Short {Cut Short}}} {
-      continue
-    }
-    lappend keepouts [keep_out $block $layer $x1 $y1 $x2 $y2]
-  }
   global_route -start_incremental
   foreach name [dict keys $names] {
     set net [$block findNet $name]
@@ -306,6 +292,22 @@ for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
   }
   global_route -end_incremental -congestion_report_file $reports/eco_clean_clearance_${pass}_congestion.rpt
   set markers $reports/eco_clean_clearance_${pass}_drt.rpt
+
+  # Any other marker (corner spacing, end-of-line keep-out) is one that
+  # the router does not see against a held clock wire while it routes: in
+  # run release-r5 the rerouted net came back to the same corner three
+  # times, without the patch that the base's route had put there. The net
+  # keeps out of the marker's box, an obstruction on its layer during the
+  # detailed route, removed after it. The obstructions are made after the
+  # global route, since that route rips up the clock wires under them.
+  set keepouts {}
+  foreach marker $found {
+    lassign $marker clock layer x1 y1 x2 y2 signals type
+    if {$type in {Short {Cut Short}}} {
+      continue
+    }
+    lappend keepouts [keep_out $block $layer $x1 $y1 $x2 $y2]
+  }
   set clock_keepouts [check_keepouts $block [clock_keepouts $block $eco_keepout_layers $eco_keepout_tracks] \
     $reports/eco_clean_clearance_${pass}_keepouts]
   set kept [hold_clock_wires $block]

@@ -190,6 +190,11 @@ proc hold_clock_wires {block} {
   foreach net [clock_nets $block] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
+      # A clock net of two or more pins is routed in the base, so one
+      # without a wire here has lost it in an earlier step.
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        error "clock net [$net getName] has lost its wire"
+      }
       continue
     }
     set ops [wire_ops $wire]
