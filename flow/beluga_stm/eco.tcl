@@ -223,9 +223,15 @@ global_route -end_incremental -congestion_report_file $reports/eco_${round}_cong
 
 # The tracks beside the clock wires are kept clear while the round's nets
 # route, and the clock tree's wires are held as fixed metal, so that no
-# worker rips one up; both are given back after.
-set keepouts [clock_keepouts $block $eco_keepout_layers $eco_keepout_tracks]
-set keepouts [check_keepouts $block $keepouts $reports/eco_${round}_keepouts]
+# worker rips one up; both are given back after. The last round routes
+# its few nets without the keep-outs: its repair estimates their wires,
+# and the detours round the keep-outs put data pins back over 90 ps
+# (release-r8, four pins after its third round).
+set keepouts {}
+if {$round < $last_round} {
+  set keepouts [clock_keepouts $block $eco_keepout_layers $eco_keepout_tracks]
+  set keepouts [check_keepouts $block $keepouts $reports/eco_${round}_keepouts]
+}
 puts "$prefix: [llength $keepouts] keep-outs beside the clock wires"
 set kept [hold_clock_wires $block]
 puts "$prefix: [dict size $kept] clock nets hold their wires"
