@@ -633,9 +633,10 @@ order between them and no synchronizer of its own.
    * - ``rst_n``
      - ``clk``
      - 8 ``clk`` cycles
-     - the block clears its counter memories and free maps and raises
-       STATUS.core_ready 257 ``clk`` cycles after the reset releases.
-       ``hdr_ready``, ``cmd_ready`` and ``cnt_ready`` stay low until then
+     - the block clears its counter memories and free maps, then raises
+       STATUS.core_ready. ``hdr_ready`` and ``cnt_ready`` are first high 260
+       ``clk`` cycles after the first ``clk`` edge that samples ``rst_n`` high,
+       and ``cmd_ready`` stays low until then
    * - ``axi_rst_n``
      - ``clk_axi``
      - 4 ``clk_axi`` cycles

@@ -17,6 +17,9 @@ Conventions
 * A transfer takes place at a rising edge of its clock where both valid and ready
   are high. Valid never waits for ready. Once valid is high, data holds until the
   transfer.
+* A figure of n cycles after an event at a rising edge e means that the output is
+  first sampled high at edge e + n. For a reset, e is the first edge that samples
+  the pin released.
 * Every port but the AXI4-Lite slave is on ``clk``. The AXI4-Lite slave is on
   ``clk_axi``.
 * Numbers are unsigned. Bit 0 is the least significant bit.
@@ -350,19 +353,22 @@ Rates and latencies
 Registers
 ---------
 
-The AXI4-Lite slave takes a write when AW and W are both valid, one transaction at
-a time. B must be taken before the next write is accepted. Reads take one
-transaction at a time too. When a read and a write are both pending in one cycle,
-the write is served first. A register is written only when ``wstrb`` is
+The AXI4-Lite slave serves one transaction at a time, reads and writes together,
+and takes a write when AW and W are both valid. A request that is valid while
+another is in progress is taken once that one's response has transferred, and its
+latency counts from that edge. When a read and a write are both pending in one
+cycle, the write is served first. A register is written only when ``wstrb`` is
 ``4'hF``. A write with any other strobe completes with OKAY and changes nothing.
 Of two writes to one register, the later one wins. A write to a read-only
 register completes with OKAY and changes nothing. The AXI side answers a write to
-CTRL, CNT_INDEX, ID or STATUS itself, and ``s_axi_bvalid`` follows 4 ``clk_axi``
-cycles after AW and W are valid. Every read, and every write to ERROR, a statistic
-or CNT_VALUE, passes to the core side and is answered 8 ``clk_axi`` cycles after
-the request is valid. A read of CNT_VALUE also waits for the counter unit, which
-can be held by a release walk. A write to CNT_VALUE is answered without waiting
-for it.
+CTRL, CNT_INDEX, ID, STATUS or an unmapped address itself, and ``s_axi_bvalid``
+follows 4 ``clk_axi`` cycles after AW and W are valid. Every read, and every write
+to ERROR, a statistic or CNT_VALUE, passes to the core side. Each of these is
+answered 8 ``clk_axi`` cycles after the request is valid, except a read of
+CNT_VALUE, which also waits for the counter unit and can be held by a release
+walk. With the counter unit idle, a read of CNT_VALUE is answered 11 ``clk_axi``
+cycles after the request is valid. A write to CNT_VALUE is answered without
+waiting for the unit.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +412,9 @@ for it.
    * - 0x01C
      - STAT_RELEASE
      - RO
-     - released posts, sends and receives
+     - released posts, sends and receives, counted when the counter unit takes
+       the post off its counter's queue, before it reaches the TX port or the
+       active set
    * - 0x020
      - CNT_INDEX
      - RW
@@ -458,6 +466,10 @@ Requests that meet
      - the write is served first
    * - writing 1 to an ERROR bit in the cycle its error occurs again
      - the bit stays set
+   * - writing 1 to an ERROR bit while an operation with that error waits in the
+       counter unit
+     - order free. The bit is set again if the unit rejects the operation after
+       the clear
 
 Resets
 ------
@@ -480,7 +492,8 @@ cycles of its own clock after the pin changes.
      - 8 ``clk`` cycles
      - ``hdr_ready``, ``cmd_ready``, ``cnt_ready`` low, ``res_valid`` and
        ``tx_valid`` low, from at most four ``clk`` cycles after the pin falls until
-       the clear ends (STATUS.core_ready)
+       the clear ends (STATUS.core_ready). ``hdr_ready`` and ``cnt_ready`` are
+       first high 260 cycles after the release
    * - ``axi_rst_n``
      - the AXI4-Lite slave and CTRL, CNT_INDEX. CTRL.cmd_enable returns to 0, which
        stops command intake. Matching state, counters, statistics and errors stay

@@ -175,7 +175,7 @@ Header path
      - 4
      - ``res_valid``, ``res_data`` from the output register
 
-A window hit reaches ``res_valid`` 4 cycles after its transfer, within the
+A window hit reaches ``res_valid`` 5 cycles after its transfer, within the
 6 cycles allowed. A header leaves the header FIFO (commit pointer) only when it is
 resolved. The result FIFO is a 16-entry ring behind the output register. Results
 are always written into the ring, and a result that goes straight to the empty
@@ -328,8 +328,9 @@ never waits for a release. A pool entry is freed once its released post has been
 read, and a post rejected for a decreasing threshold is freed at once.
 
 After the core reset the counter unit writes value 0, threshold 0 and an empty
-list into all 256 counters. ``core_ready`` rises 257 cycles after the reset
-releases.
+list into all 256 counters. ``core_ready`` rises as the clear ends, and
+``hdr_ready`` and ``cnt_ready``, registered from it, are first high 260 cycles
+after the first ``clk`` edge that samples ``rst_n`` high.
 
 Clocks
 ------
@@ -390,7 +391,8 @@ The register block's request and answer logic on ``clk`` is cleared by the AXI
 reset (seen on ``clk`` through one register), not by the core reset, so it can
 still answer SLVERR while the core is in reset. An AXI action whose toggle crosses
 just as the AXI reset starts is dropped. A counter read left running by an AXI
-reset is finished by the core, and the next read waits for it.
+reset is finished by the core, and the next CNT_VALUE read waits for it. Other
+reads are answered meanwhile.
 
 Modes
 -----
