@@ -40,6 +40,7 @@ finish: $(BUILD)/6_final.gds
 # stage is redone when that hash changes, whatever the files' dates.
 COMMON_INPUTS := flow/lib/platform.tcl $(FLOW)/setup.tcl
 THREADS := threads=$(NUM_THREADS)
+FUNC_SDC := constraints/func.sdc constraints/clock_offset.sdc
 
 $(BUILD)/synth.sum: FORCE
 	@flow/lib/stage_hash.sh $@ "depth=$(WINDOW_DEPTH) $(THREADS)" $(COMMON_INPUTS) $(FLOW)/synth.tcl $(RTL_FILES)
@@ -48,19 +49,19 @@ $(BUILD)/scan.sum: $(BUILD)/synth.sum FORCE
 	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/scan.tcl $<
 
 $(BUILD)/floorplan.sum: $(BUILD)/scan.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FUNC_SDC) $<
 
 $(BUILD)/place.sum: $(BUILD)/floorplan.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl $(FUNC_SDC) $<
 
 $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/cts_mirror.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/cts_mirror.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl $(FUNC_SDC) $<
 
 $(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/route_repair.tcl flow/lib/layout_edit.tcl constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/route_repair.tcl flow/lib/layout_edit.tcl $(FUNC_SDC) $<
 
 $(BUILD)/finish.sum: $(BUILD)/route.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) flow/lib/layout_edit.tcl $(FLOW)/route_clean.tcl $(FLOW)/route_vt.tcl $(FLOW)/finish.tcl $(FLOW)/stream.sh constraints/func.sdc $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) flow/lib/layout_edit.tcl $(FLOW)/route_clean.tcl $(FLOW)/route_vt.tcl $(FLOW)/finish.tcl $(FLOW)/stream.sh $(FUNC_SDC) $<
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -127,14 +128,19 @@ flow-check-bad: $(BUILD)/3_place.odb
 CHECKS := $(BUILD)/checks
 
 # make signoff judges both revisions and writes the hand-off views of each.
-# Every part runs, and the target fails if any part failed.
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
-	exit $$status
+# Once the base layout is built, the base's sign-off and views run beside
+# the ECO, which needs only that layout. Every part runs, and the target
+# fails if any part failed.
+signoff: $(BUILD)/6_final.gds
+	@( status=0; \
+	  $(MAKE) --no-print-directory signoff-base || status=1; \
+	  $(MAKE) --no-print-directory views || status=1; \
+	  exit $$status ) & base=$$!; \
+	( status=0; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	  $(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
+	  exit $$status ) & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; exit $$status
 
 signoff-base: $(BUILD)/6_final.gds
 	@mkdir -p $(CHECKS); status=0; \

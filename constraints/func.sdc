@@ -6,6 +6,7 @@ create_clock -name clk -period 1111 -waveform {0 555.5} [get_ports clk]
 create_clock -name clk_axi -period 2222 -waveform {0 1111} [get_ports clk_axi]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
+source constraints/clock_offset.sdc
 
 # TRANSITIONS
 set_max_transition 120 [current_design]

@@ -5,6 +5,7 @@ create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
 create_clock -name clk_axi -period 10000 -waveform {0 5000} [get_ports clk_axi]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
+source constraints/clock_offset.sdc
 
 # TRANSITIONS
 set_max_transition 120 [current_design]

@@ -481,7 +481,11 @@ Clocks
 ``clk`` (1.111 ns) and ``clk_axi`` (2.222 ns) enter on their own pins. ``clk_axi``
 must be the divide-by-two of ``clk``, with its rising edges on every other rising
 edge of ``clk`` at the pins, because every crossing between them is timed as a
-synchronous path. The two trees are balanced to each other inside the block.
+synchronous path. The ``clk_axi`` pin may lead ``clk`` by up to 30 ps and lag it
+by up to 30 ps. The constraints of both modes and both revisions add that offset
+to the uncertainty of every path between the two clocks, in the direction that
+it hurts, so the crossings meet setup and hold anywhere in the range. The two
+trees are balanced to each other inside the block.
 
 Port budgets count from the mean arrival of the clock at the block's registers, so
 the RX parser and the TX engine balance their port registers to that arrival,

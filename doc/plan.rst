@@ -349,7 +349,10 @@ phase reference, so no crossing depends on which core edge is shared:
 * answers from the core cross back as a toggle with a held value.
 
 The two trees are balanced to each other, so crossings see no more skew than paths
-within one clock. Insertion delay is at most 350 ps on ``clk`` and 420 ps on
+within one clock. The pins themselves may be apart by the offset that the
+integration notes allow (Clocks), about what a chip's divider and a balanced
+top-level tree hold, and the constraints time every crossing at both ends of
+that range. Insertion delay is at most 350 ps on ``clk`` and 420 ps on
 ``clk_axi``, skew at most 80 ps in each, and the slew at every pin of a tree at
 most 80 ps.
 
