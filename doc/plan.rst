@@ -523,7 +523,9 @@ figure. Each margin and its reason:
    * - ECO routes, clock insertion delay
      - at most 2 ps over the base's, for ``clk`` and ``clk_axi`` at SS; the
        nearest track on either side of each clock wire on M3 to M7 is kept
-       clear while the ECO's nets route
+       clear while the first two rounds' nets route. The last round's few
+       nets route without it, because their detours round the keep-outs put
+       data pins back over 90 ps in release-r8
      - the ECO keeps every clock wire, so it changes the insertion delay only
        by the coupling of its own wires to the tree: 4.0 ps in release 1.1
        and 6.7 ps in run eco-r5, against the specification's 350 ps over a
