@@ -70,7 +70,10 @@
       "+test=second",
       "+test=murphi",
       "+test=registers",
-      "+test=resets"
+      "+test=resets",
+      "+test=full_list",
+      "+test=counter_read",
+      "+test=append_room"
     ]
   },
   "spec": "doc/plan.rst",

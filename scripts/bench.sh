@@ -3,7 +3,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb
+depth=${WINDOW_DEPTH:-}
+build=build/tb${depth:+-d$depth}
 mkdir -p "$build/models"
 
 read_design() {
@@ -39,12 +40,27 @@ module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 MODEL
 
+# Another WINDOW_DEPTH: the bench may not override the design's parameters,
+# so the top is built from a copy with its default changed, and the bench
+# gets the same depth through its own parameter.
+depth_options=()
+if [ -n "$depth" ]; then
+  top_file=$(echo "$rtl_files" | grep '/beluga_stm\.sv$')
+  sed -E "s/(parameter int WINDOW_DEPTH = )[0-9]+/\1$depth/" "$top_file" | install_model "$build/beluga_stm.sv"
+  if ! grep -q "parameter int WINDOW_DEPTH = $depth\b" "$build/beluga_stm.sv"; then
+    echo "no WINDOW_DEPTH default in $top_file"
+    exit 1
+  fi
+  rtl_files=$(echo "$rtl_files" | sed "s|^$top_file\$|$build/beluga_stm.sv|")
+  depth_options=(-GWINDOW_SLOTS="$depth")
+fi
+
 inputs=$(ls "$build"/models/* $rtl_files $bench_files scripts/bench.sh)
 if [ -x "$build/obj/bench" ] && [ -z "$(find $inputs -newer "$build/obj/bench")" ]; then
   echo "bench is up to date"
 else
   verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module "$bench_top" -Mdir "$build/obj" -o bench \
+    --top-module "$bench_top" -Mdir "$build/obj" -o bench "${depth_options[@]}" \
     "$build"/models/*.v "$build"/models/*.sv $rtl_files $bench_files > "$build/build.log" 2>&1 || {
     tail -40 "$build/build.log"
     exit 1

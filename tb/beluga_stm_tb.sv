@@ -1,4 +1,6 @@
-module beluga_stm_tb;
+module beluga_stm_tb #(
+  parameter int WINDOW_SLOTS = 24              // WINDOW_DEPTH of the block
+);
 
   import bstm_model_pkg::*;
 
@@ -20,7 +22,6 @@ module beluga_stm_tb;
   localparam int AXI_RESET_CYCLES  = 4;        // minimum axi_rst_n length in clk_axi cycles
   localparam int RESET_ACTS_CYCLES = 4;
   localparam int CLEAR_CYCLES      = 256;
-  localparam int WINDOW_SLOTS      = 24;       // WINDOW_DEPTH of the block
   localparam int HIT_LATENCY       = 6;
   localparam int COMPACTION_CYCLES = 1100;     // a whole-list compaction runs up to about 512 cycles
 
@@ -153,6 +154,8 @@ module beluga_stm_tb;
   endfunction
 
   task automatic finish_run();
+    if (finished)
+      return;
     finished = 1;
     if (model.failure_count != 0) begin
       $display("%0d check(s) failed; the first ones:", model.failure_count);
@@ -621,6 +624,7 @@ module beluga_stm_tb;
     longint axi_request_cycle;                 // clk edge of the last AW, W or AR transfer
     int     axi_requests;
     int     axi_latency;                       // clk_axi cycles from valid to the response of the last access
+    int     axi_taken_latency;                 // clk_axi cycles from AW and W taken to the write response
 
     // The master samples and drives on the falling clk edge before each clk_axi
     // rising edge, where no clock switches, so what it reads is what that edge
@@ -643,7 +647,7 @@ module beluga_stm_tb;
 
     task automatic axi_write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                    input int address_delay, input int data_delay,
-                                   output logic [1:0] response, output bit completed);
+                                   output logic [1:0] response, output bit completed, input int limit = 4000);
       bit         address_done = 0;
       bit         data_done = 0;
       bit         address_fire;
@@ -651,6 +655,7 @@ module beluga_stm_tb;
       bit         response_fire;
       logic [1:0] response_seen;
       int         waited = 0;
+      int         taken_at = -1;
       completed = 0;
       response = 2'bxx;
       axi_step();
@@ -681,6 +686,7 @@ module beluga_stm_tb;
         end
         if (response_fire) begin
           axi_latency = waited - 1;
+          axi_taken_latency = waited - 1 - taken_at;
           response  = response_seen;
           completed = 1;
           master_bready = 0;
@@ -697,8 +703,11 @@ module beluga_stm_tb;
           axi_requests++;
           master_wvalid = 0;
         end
-        if (waited > 4000) begin
-          fail($sformatf("AXI write to %h did not complete", address));
+        if (address_done && data_done && taken_at < 0)
+          taken_at = waited - 1;
+        if (waited > limit) begin
+          fail($sformatf("AXI write to %h did not complete in %0d clk_axi cycles (AW %s, W %s)", address, limit,
+                         string'(address_done ? "taken" : "not taken"), string'(data_done ? "taken" : "not taken")));
           axi_idle_outputs();
           return;
         end
@@ -706,12 +715,12 @@ module beluga_stm_tb;
     endtask
 
     task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                             output logic [1:0] response, output bit completed);
-      axi_write_split(address, data, strobe, 0, 0, response, completed);
+                             output logic [1:0] response, output bit completed, input int limit = 4000);
+      axi_write_split(address, data, strobe, 0, 0, response, completed, limit);
     endtask
 
     task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
-                            output bit completed);
+                            output bit completed, input int limit = 4000);
       bit          address_done = 0;
       bit          address_fire;
       bit          data_fire;
@@ -754,8 +763,9 @@ module beluga_stm_tb;
           axi_requests++;
           master_arvalid = 0;
         end
-        if (waited > 4000) begin
-          fail($sformatf("AXI read of %h did not complete", address));
+        if (waited > limit) begin
+          fail($sformatf("AXI read of %h did not complete in %0d clk_axi cycles (AR %s)", address, limit,
+                         string'(address_done ? "taken" : "not taken")));
           axi_idle_outputs();
           return;
         end
@@ -1467,6 +1477,47 @@ module beluga_stm_tb;
       wait_quiet(16);
     endtask
 
+    // Picks of their own, so that they do not move with the bench's other draws
+    int unsigned pick_state;
+
+    function automatic int pick_below(int limit);
+      pick_state ^= pick_state << 13;
+      pick_state ^= pick_state >> 17;
+      pick_state ^= pick_state << 5;
+      return int'(pick_state % limit);
+    endfunction
+
+    // Window full and a spill backlog of the given hits, then back-to-back
+    // headers, each for a receive picked among the oldest WINDOW_SLOTS still
+    // active. Hits on the youngest of them meet receives still being
+    // refilled from the spill.
+    task automatic spread_burst(string label, int counter, int hits, output real rate, output int worst_latency);
+      int          ids[$];
+      logic [10:0] handles[$];
+      longint      start;
+      filler_handle.delete();
+      filler_match.delete();
+      add_fillers(WINDOW_SLOTS + hits, counter);
+      wait_spill(label, hits);
+      settle();
+      pick_state = 32'h2545_F491;
+      start = cycle + 2;
+      for (int i = 0; i < hits; i++) begin
+        int pick = pick_below(WINDOW_SLOTS);
+        ids.push_back(push_header(filler_match[pick], 0, start + i));
+        handles.push_back(filler_handle[pick]);
+        drop_filler(pick);
+      end
+      foreach (ids[i])
+        expect_hit(label, ids[i], handles[i]);
+      rate = burst_rate(ids, worst_latency);
+      note($sformatf("%s: %0d hits spread over the oldest %0d receives at %0.3f per cycle (%0.1f Gb/s), worst header-to-result latency %0d cycles",
+                     label, hits, WINDOW_SLOTS, rate, gbps(rate), worst_latency));
+      if (worst_latency > HIT_LATENCY)
+        fail($sformatf("%s: a window hit took %0d cycles from header to result", label, worst_latency));
+      clear_fillers(label);
+    endtask
+
     // Window full, spill backlog, eight receives released during 256 hits
     task automatic release_burst(string label, int counter, int first_probe_counter, int spacing,
                                  output real rate);
@@ -1569,7 +1620,7 @@ module beluga_stm_tb;
       send_ready_pct   = 100;
       start_block();
 
-      sustained_burst("workload", 0, rate, latency);
+      spread_burst("workload", 0, 256, rate, latency);
       $display("FIGURE window_gbps %0.1f", gbps(rate));
       $display("FIGURE hit_latency_cycles %0d", latency);
       if (gbps(rate) < 800.0)
@@ -1586,6 +1637,21 @@ module beluga_stm_tb;
       drain("workload");
       final_checks("workload");
       $display("FIGURE cycles %0d", cycle);
+    endtask
+
+    // Hits on the receives that refill the window, at W + 200 active receives
+    task automatic run_refill_hits();
+      real rate;
+      int  latency;
+      result_ready_pct = 100;
+      send_ready_pct   = 100;
+      start_block();
+      spread_burst("refill hits", 0, 200, rate, latency);
+      if (rate < 0.99)
+        fail($sformatf("refill hits: %0.3f hits per cycle (%0.1f Gb/s) over the oldest %0d receives", rate, gbps(rate),
+                       WINDOW_SLOTS));
+      drain("refill hits");
+      final_checks("refill hits");
     endtask
 
     // DESIGN REVIEW SEQUENCES
@@ -1777,17 +1843,18 @@ module beluga_stm_tb;
     endtask
 
     // Fills the unexpected list until hdr_ready stays low; returns how many it took
-    task automatic fill_unexpected(string label, int offered, output int taken);
+    task automatic fill_unexpected(string label, int offered, output int taken, input int limit = 100000,
+                                   input logic [11:0] initiator = 0);
       longint last_header;
       for (int i = 0; i < offered; i++)
-        void'(push_header(unique_match()));
+        void'(push_header(unique_match(), initiator));
       last_header = cycle;
       forever begin
         int previous = header_transfers;
         idle(200);
         if (header_transfers == previous && model.arrived.size() == 0)
           break;
-        if (cycle - last_header > 100000) begin
+        if (cycle - last_header > limit) begin
           fail($sformatf("%s: header intake never stopped", label));
           break;
         end
@@ -2252,6 +2319,215 @@ module beluga_stm_tb;
       compaction_at_matched_head("compaction at a matched head");
       drain("second review");
       final_checks("second review");
+    endtask
+
+    // CAPACITIES AT THEIR LIMITS
+    // Receives released as their commands arrive (threshold 0 on counters
+    // with empty queues), none of them matched by a header
+    task automatic post_released_receives(int count, int first_counter, int counters, logic [11:0] initiator);
+      for (int i = 0; i < count; i++) begin
+        logic [63:0] match = unique_match();
+        filler_match.push_back(match);
+        filler_handle.push_back(post_receive(first_counter + i % counters, 0, match, 0, initiator));
+      end
+    endtask
+
+    // Active set and unexpected list both full, then a receive for the
+    // oldest stored header: its late match needs no place in the active set
+    task automatic run_full_list();
+      int          taken;
+      bstm_header  oldest;
+      logic [10:0] handle;
+      int          oldest_id;
+      longint      start;
+      result_ready_pct = 100;
+      send_ready_pct   = 100;
+      start_block();
+      filler_handle.delete();
+      filler_match.delete();
+
+      post_released_receives(WINDOW_SLOTS + 264, 0, 250, 12'h001);
+      wait_quiet(32);
+      wait_spill("full list", 256);
+
+      // Every miss searches the whole spill, about 260 cycles a header
+      fill_unexpected("full list", UNEXPECTED_CAPACITY + 18, taken, 300000, 12'h002);
+      if (hdr_ready)
+        fail("full list: hdr_ready high with the unexpected list full");
+
+      oldest = model.stored[0];
+      oldest_id = oldest.data[99:76];
+      handle = post_receive(free_counter(), 0, oldest.data[63:0], 0, oldest.data[75:64]);
+      start = cycle;
+      while (!late_result_of.exists(oldest_id)) begin
+        @(negedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("full list: no late match of the oldest stored header (message id %0d) within 4000 cycles of its receive, hdr_ready %b (%s)",
+                         oldest_id, hdr_ready, bench_state()));
+          finish_run();
+          return;
+        end
+      end
+      if (result_handle(late_result_of[oldest_id]) != handle)
+        fail($sformatf("full list: late match of message id %0d names handle %0d, expected %0d", oldest_id,
+                       result_handle(late_result_of[oldest_id]), handle));
+      note($sformatf("full list: late match %0d cycles after the receive was offered", cycle - start));
+      start = cycle;
+      while (!hdr_ready) begin
+        @(negedge clk);
+        if (cycle - start > 2000) begin
+          fail("full list: hdr_ready still low 2000 cycles after a late match freed a list position");
+          finish_run();
+          return;
+        end
+      end
+
+      // One receive for each stored header frees the list before the active
+      // set is emptied, since no header could reach the window
+      foreach (model.stored[i])
+        void'(post_receive(free_counter(), 0, model.stored[i].data[63:0], 0, model.stored[i].data[75:64]));
+      wait_quiet(COMPACTION_CYCLES, 400000);
+      filler_handle.delete();
+      filler_match.delete();
+      drain("full list");
+      final_checks("full list");
+    endtask
+
+    // CNT_VALUE read and write while receive releases wait for room in a
+    // full active set
+    task automatic run_counter_read();
+      logic [31:0] value;
+      logic [1:0]  read_response;
+      logic [1:0]  write_response;
+      bit          read_completed;
+      bit          write_completed;
+      int          read_latency;
+      int          write_latency;
+      result_ready_pct = 100;
+      send_ready_pct   = 100;
+      axi_ready_pct    = 100;
+      start_block();
+      filler_handle.delete();
+      filler_match.delete();
+      write_register("counter read", ADDRESS_CNT_INDEX, 0);
+      write_register("counter read", ADDRESS_HIT, 0);
+      note($sformatf("counter read: STAT_HIT write answered %0d clk_axi cycles after AW and W were valid, %0d after they were taken",
+                     axi_latency, axi_taken_latency));
+
+      void'(add(0, 42));
+      wait_quiet(16);
+      post_released_receives(WINDOW_SLOTS + 264, 1, 200, 12'hFFF);
+      wait_quiet(32);
+      wait_spill("counter read", 256);
+      for (int i = 0; i < 8; i++)
+        void'(post_receive(201 + i, 0, unique_match()));
+      idle(300);
+
+      read_completed  = 0;
+      write_completed = 0;
+      fork
+        begin
+          axi_read(ADDRESS_CNT_VALUE, value, read_response, read_completed, 600);
+          read_latency = axi_latency;
+        end
+        begin
+          idle(200);
+          axi_write(ADDRESS_CNT_VALUE, 32'h0, 4'hF, write_response, write_completed, 400);
+          write_latency = axi_latency;
+        end
+      join
+      if (!read_completed)
+        fail("counter read: CNT_VALUE read not answered while releases wait for the active set");
+      else if (read_latency > 40 || read_response != OKAY || value != 42)
+        fail($sformatf("counter read: CNT_VALUE read answered %h (%b) after %0d clk_axi cycles, expected 42 (OKAY) within 40",
+                       value, read_response, read_latency));
+      if (!write_completed)
+        fail("counter read: CNT_VALUE write not answered while releases wait for the active set");
+      else if (write_latency > 8 || write_response != OKAY)
+        fail($sformatf("counter read: CNT_VALUE write answered %b %0d clk_axi cycles after AW and W were valid (%0d after they were taken), expected OKAY after 8",
+                       write_response, write_latency, axi_taken_latency));
+      if (!read_completed || !write_completed) begin
+        finish_run();
+        return;
+      end
+      note($sformatf("counter read: CNT_VALUE read answered after %0d, write after %0d clk_axi cycles", read_latency,
+                     write_latency));
+
+      clear_fillers("counter read");
+      drain("counter read");
+      final_checks("counter read");
+    endtask
+
+    // Receives hit in the append FIFO while the spill is full, then one more
+    // receive and a send behind it
+    task automatic run_append_room();
+      int          counter = 255;
+      int          send_counter = 254;
+      int          send_ticket;
+      int          sends_before;
+      longint      start;
+      result_ready_pct = 100;
+      send_ready_pct   = 100;
+      start_block();
+      filler_handle.delete();
+      filler_match.delete();
+
+      sends_before = send_transfers;
+      void'(post_send(send_counter, 0, unique_match()));
+      start = cycle;
+      wait_quiet(16);
+      note($sformatf("append room: send with an idle block left %0d cycles after it was offered",
+                     last_activity - start));
+
+      post_released_receives(WINDOW_SLOTS + 259, 0, 250, 12'hFFF);
+      wait_quiet(32);
+      wait_spill("append room", 256);
+
+      for (int round = 1; round <= 6; round++) begin
+        logic [63:0] match = unique_match();
+        logic [10:0] handle;
+        int          command_ticket;
+        int          update_ticket;
+        int          id;
+        int          index;
+        handle = post_receive(counter, model.value[counter] + 1, match);
+        command_ticket = next_ticket - 1;
+        wait_transfer(command_ticket, 2000);
+        settle();
+        update_ticket = add(counter, 1);
+        wait_transfer(update_ticket, 2000);
+        id = push_header(match, 0, transfer_cycle[update_ticket] + 100);
+        wait_header_result(id, index, 4000);
+        if (result_kind(index) != RESULT_HIT || result_handle(index) != handle)
+          fail($sformatf("append room: header %0d cycles after the update for receive %0d of counter %0d gave %h, expected a hit on handle %0d",
+                         header_cycle_by_id[id] - transfer_cycle[update_ticket], round, counter,
+                         result_log[index].data, handle));
+      end
+
+      sends_before = send_transfers;
+      send_ticket = push_command(command_word(0, send_counter, model.value[send_counter], unique_match(), 0,
+                                              12'h123, take_handle()));
+      start = cycle;
+      while (send_transfers == sends_before) begin
+        @(negedge clk);
+        if (cycle - start > 64) begin
+          fail($sformatf("append room: send with its threshold reached not on the TX port 64 cycles after it was offered (command %s)",
+                         transfer_cycle.exists(send_ticket) ? "taken" : "not taken"));
+          break;
+        end
+      end
+      if (send_transfers != sends_before)
+        note($sformatf("append room: send left %0d cycles after it was offered", cycle - start));
+
+      // A receive that missed its header leaves the model behind the block
+      if (model.failure_count != 0) begin
+        finish_run();
+        return;
+      end
+
+      clear_fillers("append room");
+      drain("append room");
+      final_checks("append room");
     endtask
 
     // REGISTERS
@@ -2778,14 +3054,18 @@ module beluga_stm_tb;
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
 
     case (test_name)
-      "workload":  sequences.run_workload();
-      "random":    sequences.run_random();
-      "review":    sequences.run_review();
-      "second":    sequences.run_second();
-      "registers": sequences.run_registers();
-      "resets":    sequences.run_resets();
-      "murphi":    sequences.run_murphi();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":     sequences.run_workload();
+      "random":       sequences.run_random();
+      "review":       sequences.run_review();
+      "second":       sequences.run_second();
+      "registers":    sequences.run_registers();
+      "resets":       sequences.run_resets();
+      "murphi":       sequences.run_murphi();
+      "full_list":    sequences.run_full_list();
+      "counter_read": sequences.run_counter_read();
+      "append_room":  sequences.run_append_room();
+      "refill_hits":  sequences.run_refill_hits();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
