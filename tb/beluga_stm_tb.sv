@@ -625,6 +625,7 @@ module beluga_stm_tb #(
     int     axi_requests;
     int     axi_latency;                       // clk_axi cycles from valid to the response of the last access
     int     axi_taken_latency;                 // clk_axi cycles from AW and W taken to the write response
+    longint axi_response_edge;                 // clk_axi edge of the last response transfer
 
     // The master samples and drives on the falling clk edge before each clk_axi
     // rising edge, where no clock switches, so what it reads is what that edge
@@ -687,6 +688,7 @@ module beluga_stm_tb #(
         if (response_fire) begin
           axi_latency = waited - 1;
           axi_taken_latency = waited - 1 - taken_at;
+          axi_response_edge = axi_cycle;
           response  = response_seen;
           completed = 1;
           master_bready = 0;
@@ -751,6 +753,7 @@ module beluga_stm_tb #(
         end
         if (data_fire) begin
           axi_latency = waited - 1;
+          axi_response_edge = axi_cycle;
           data      = data_seen;
           response  = response_seen;
           completed = 1;
@@ -2355,28 +2358,37 @@ module beluga_stm_tb #(
       if (hdr_ready)
         fail("full list: hdr_ready high with the unexpected list full");
 
-      oldest = model.stored[0];
-      oldest_id = oldest.data[99:76];
-      handle = post_receive(free_counter(), 0, oldest.data[63:0], 0, oldest.data[75:64]);
-      start = cycle;
-      while (!late_result_of.exists(oldest_id)) begin
-        @(negedge clk);
-        if (cycle - start > 4000) begin
-          fail($sformatf("full list: no late match of the oldest stored header (message id %0d) within 4000 cycles of its receive, hdr_ready %b (%s)",
-                         oldest_id, hdr_ready, bench_state()));
-          finish_run();
-          return;
+      // The first late match leaves one free position, and hdr_ready needs
+      // two with no header past the port, so a second one follows
+      for (int receive = 1; receive <= 2; receive++) begin
+        oldest = model.stored[0];
+        oldest_id = oldest.data[99:76];
+        handle = post_receive(free_counter(), 0, oldest.data[63:0], 0, oldest.data[75:64]);
+        start = cycle;
+        while (!late_result_of.exists(oldest_id)) begin
+          @(negedge clk);
+          if (cycle - start > 4000) begin
+            fail($sformatf("full list: no late match of the oldest stored header (message id %0d) within 4000 cycles of receive %0d, hdr_ready %b (%s)",
+                           oldest_id, receive, hdr_ready, bench_state()));
+            finish_run();
+            return;
+          end
+        end
+        if (result_handle(late_result_of[oldest_id]) != handle)
+          fail($sformatf("full list: late match of message id %0d names handle %0d, expected %0d", oldest_id,
+                         result_handle(late_result_of[oldest_id]), handle));
+        note($sformatf("full list: late match %0d cycles after receive %0d was offered", cycle - start, receive));
+        if (receive == 1) begin
+          idle(16);
+          check_register("full list STATUS stored headers", ADDRESS_STATUS, {6'd0, 10'(taken - 1), 16'd0},
+                         32'h03FF_0000);
         end
       end
-      if (result_handle(late_result_of[oldest_id]) != handle)
-        fail($sformatf("full list: late match of message id %0d names handle %0d, expected %0d", oldest_id,
-                       result_handle(late_result_of[oldest_id]), handle));
-      note($sformatf("full list: late match %0d cycles after the receive was offered", cycle - start));
       start = cycle;
       while (!hdr_ready) begin
         @(negedge clk);
         if (cycle - start > 2000) begin
-          fail("full list: hdr_ready still low 2000 cycles after a late match freed a list position");
+          fail("full list: hdr_ready still low 2000 cycles after two late matches freed list positions");
           finish_run();
           return;
         end
@@ -2403,6 +2415,8 @@ module beluga_stm_tb #(
       bit          write_completed;
       int          read_latency;
       int          write_latency;
+      longint      read_edge;
+      longint      write_edge;
       result_ready_pct = 100;
       send_ready_pct   = 100;
       axi_ready_pct    = 100;
@@ -2429,13 +2443,20 @@ module beluga_stm_tb #(
         begin
           axi_read(ADDRESS_CNT_VALUE, value, read_response, read_completed, 600);
           read_latency = axi_latency;
+          read_edge = axi_response_edge;
         end
         begin
           idle(200);
           axi_write(ADDRESS_CNT_VALUE, 32'h0, 4'hF, write_response, write_completed, 400);
           write_latency = axi_latency;
+          write_edge = axi_response_edge;
         end
       join
+
+      // The slave serves one request at a time, so a write that was valid
+      // during the read counts from the read's response
+      if (read_completed && write_completed && write_edge - read_edge < write_latency)
+        write_latency = int'(write_edge - read_edge);
       if (!read_completed)
         fail("counter read: CNT_VALUE read not answered while releases wait for the active set");
       else if (read_latency > 40 || read_response != OKAY || value != 42)
@@ -2444,7 +2465,7 @@ module beluga_stm_tb #(
       if (!write_completed)
         fail("counter read: CNT_VALUE write not answered while releases wait for the active set");
       else if (write_latency > 8 || write_response != OKAY)
-        fail($sformatf("counter read: CNT_VALUE write answered %b %0d clk_axi cycles after AW and W were valid (%0d after they were taken), expected OKAY after 8",
+        fail($sformatf("counter read: CNT_VALUE write answered %b %0d clk_axi cycles after the slave could take it (%0d after AW and W were taken), expected OKAY after 8",
                        write_response, write_latency, axi_taken_latency));
       if (!read_completed || !write_completed) begin
         finish_run();
