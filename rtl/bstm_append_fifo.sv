@@ -10,7 +10,7 @@ module bstm_append_fifo (
   output logic         room,
   output logic         empty,
 
-  // Oldest position, moved to the spill or dropped when a search took it
+  // Oldest entry, moved to the spill
   output logic         head_live,
   output logic [150:0] head_entry,
   input  logic         pop,
@@ -32,30 +32,32 @@ module bstm_append_fifo (
     rst_q <= ~rst_n;
   end
 
-  // POINTERS
-  logic [3:0]       read_pointer;
-  logic [3:0]       write_pointer;
-  logic [3:0]       used;
+  // FREE SLOT
+  // A receive goes to the lowest free slot, so a slot that a hit or a move has
+  // freed takes the next push. Age order is kept apart from the slot index.
   logic [DEPTH-1:0] entry_live;
+  logic             free_found;
+  logic [2:0]       free_index;
+  logic [DEPTH-1:0] write_enable;
 
-  assign used  = write_pointer - read_pointer;
-  assign room  = ~used[3];
-  assign empty = used == 4'd0;
+  bstm_first_set #(
+    .WIDTH (DEPTH)
+  ) u_free (
+    .bits  (~entry_live),
+    .found (free_found),
+    .index (free_index)
+  );
 
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      read_pointer  <= 4'd0;
-      write_pointer <= 4'd0;
-    end else begin
-      if (pop)
-        read_pointer <= read_pointer + 4'd1;
-      if (push_valid)
-        write_pointer <= write_pointer + 4'd1;
-    end
+  assign room      = free_found;
+  assign empty     = ~|entry_live;
+  assign head_live = |entry_live;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_write
+    assign write_enable[i] = push_valid & (free_index == 3'(i));
   end
 
   // ENTRIES
-  logic [150:0] entry       [DEPTH];
+  logic [150:0]     entry [DEPTH];
   logic [DEPTH-1:0] entry_match;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -64,7 +66,7 @@ module bstm_append_fifo (
 
     bstm_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (push_valid & (write_pointer[2:0] == 3'(i))),
+      .enable      (write_enable[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -85,17 +87,46 @@ module bstm_append_fifo (
     );
   end
 
-  assign head_live  = ~empty & entry_live[read_pointer[2:0]];
-  assign head_entry = entry[read_pointer[2:0]];
+  // AGE ORDER
+  // One flop for each pair of slots, set while the lower slot holds the older
+  // entry. A write makes its slot the youngest. Pairs with a free slot hold
+  // stale values, which the live bits mask.
+  logic [DEPTH-1:0] ahead [DEPTH];          // [i][j]: entry j is older than entry i
+
+  for (genvar low = 0; low < DEPTH; low++) begin : g_low
+    for (genvar high = low + 1; high < DEPTH; high++) begin : g_high
+      logic low_older;
+
+      always_ff @(posedge clk) begin
+        if (write_enable[high])
+          low_older <= 1'b1;
+        else if (write_enable[low])
+          low_older <= 1'b0;
+      end
+
+      assign ahead[high][low] = low_older;
+      assign ahead[low][high] = ~low_older;
+    end
+
+    assign ahead[low][low] = 1'b0;
+  end
+
+  // HEAD
+  logic [DEPTH-1:0] head_select;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_select[i] = entry_live[i] & ~|(entry_live & ahead[i]);
+      head_entry     = head_entry | ({151{head_select[i]}} & entry[i]);
+    end
+  end
 
   // SEARCH
-  // The compare is registered while the FIFO is frozen. The oldest hit is then
-  // picked counting from the read pointer.
-  logic [DEPTH-1:0]   hit_vector;
-  logic [DEPTH-1:0]   hit_rotated;
-  logic               rotated_found;
-  logic [2:0]         rotated_index;
-  logic [2:0]         winner;
+  // The compare is registered while the FIFO is frozen, and the oldest hit is
+  // picked from the registered vector.
+  logic [DEPTH-1:0] hit_vector;
+  logic [DEPTH-1:0] winner;
 
   always_ff @(posedge clk) begin
     if (rst_q)
@@ -105,35 +136,21 @@ module bstm_append_fifo (
   end
 
   always_comb begin
+    search_handle = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      hit_rotated[i] = hit_vector[(i + int'(read_pointer[2:0])) % DEPTH];
+      winner[i]     = hit_vector[i] & ~|(hit_vector & ahead[i]);
+      search_handle = search_handle | ({11{winner[i]}} & entry[i][150:140]);
     end
   end
 
-  bstm_first_set #(
-    .WIDTH (DEPTH)
-  ) u_oldest (
-    .bits  (hit_rotated),
-    .found (rotated_found),
-    .index (rotated_index)
-  );
-
-  assign winner        = read_pointer[2:0] + rotated_index;
-  assign search_hit    = rotated_found;
-  assign search_handle = entry[winner][150:140];
+  assign search_hit = |hit_vector;
 
   // LIVE BITS
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q)
       entry_live <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push_valid & (write_pointer[2:0] == 3'(i)))
-          entry_live[i] <= 1'b1;
-        else if ((pop & (read_pointer[2:0] == 3'(i))) | (remove & (winner == 3'(i))))
-          entry_live[i] <= 1'b0;
-      end
-    end
+    else
+      entry_live <= (entry_live & ~({DEPTH{pop}} & head_select) & ~({DEPTH{remove}} & winner)) | write_enable;
   end
 
 endmodule
