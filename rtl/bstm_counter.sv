@@ -261,17 +261,16 @@ module bstm_counter (
   logic        writeback_pending;
 
   // COUNTER READ REQUEST
-  // A read waits for every operation accepted before its request, so the
-  // value it returns includes them. It counts the transfer order only, since a
-  // replayed operation leaves the order once but is taken twice, and waits for
-  // the replay register to empty.
+  // A read returns the value at its issue and goes ahead of the transfer order
+  // and the replay register. Waiting for the operations accepted before it
+  // would tie the AXI slave to releases that wait for room in the active set.
   logic       read_pending;
   logic       read_in_flight;
   logic [7:0] read_counter;
-  logic [3:0] read_ahead;
+  logic       read_on_walk;              // read_counter equals walk_counter
   logic       read_ready;
 
-  assign read_ready = read_pending && !read_in_flight && read_ahead == 4'd0 && !replay_valid;
+  assign read_ready = read_pending && !read_in_flight;
 
   // RELEASE BUFFERS
   logic [1:0] act_count;
@@ -287,6 +286,8 @@ module bstm_counter (
   // s1, s3 and s5 keep each memory to one access a cycle, since a read at issue
   // must not meet a write of stage 3 (value) or stage 5 (list, threshold, link).
   logic        start_walk;
+  logic        pipeline_open;
+  logic        walk_held_by_activation;
   logic        issue_open;
   logic        head_conflict;
   logic        issue_read;
@@ -296,12 +297,17 @@ module bstm_counter (
   logic [7:0]  issue_counter;
 
   assign start_walk    = s4_valid && s4_release;
-  assign issue_open    = core_ready && !walk_active && !writeback_pending && !start_walk &&
-                         !s1_valid && !s3_valid && !s5_list_write;
+  assign pipeline_open = core_ready && !writeback_pending && !start_walk && !s1_valid && !s3_valid && !s5_list_write;
+  assign issue_open    = pipeline_open && !walk_active;
   assign head_conflict = (s2_valid && s2_kind == KIND_APPEND && s2_counter == head_counter) ||
                          (s4_valid && s4_kind == KIND_APPEND && s4_counter == head_counter);
-  assign issue_read    = issue_open && read_ready;
-  assign issue_head    = issue_open && !issue_read && head_valid && !head_discard && room_idle && !head_conflict;
+
+  // A walk that waits for the activation buffer leaves the counter memories
+  // idle, so a read of another counter runs through the pipeline beside it. A
+  // read touches neither the pool nor the release buffers.
+  assign walk_held_by_activation = walk_active && act_count == 2'd2 && !read_on_walk;
+  assign issue_read    = pipeline_open && read_ready && (!walk_active || walk_held_by_activation);
+  assign issue_head    = issue_open && !read_ready && head_valid && !head_discard && room_idle && !head_conflict;
   assign issue_valid   = issue_read | issue_head;
   assign issue_kind    = issue_read ? KIND_READ : head_kind;
   assign issue_counter = issue_read ? read_counter : head_counter;
@@ -350,7 +356,7 @@ module bstm_counter (
   assign walk_take_append = walk_head_match && head_kind == KIND_APPEND && !walk_reading && !append_busy && !walk_add_pending &&
                             !walk_release_possible;
   assign walk_append_read = walk_take_append && walk_nonempty;
-  assign walk_serve_read  = walk_active && read_ready && !walk_add_pending && read_counter == walk_counter;
+  assign walk_serve_read  = walk_active && read_ready && read_on_walk;
 
   assign head_take = (head_valid && head_discard) || issue_head || walk_take_update || walk_take_append;
 
@@ -371,7 +377,8 @@ module bstm_counter (
 
   // STAGE 2 MEMORY DATA AND POOL READ
   // A walk starting in stage 4 takes the stage 2 operation back into the replay
-  // register. Its pool read is not sent, which leaves the pool to the walk.
+  // register. Its pool read is not sent, which leaves the pool to the walk. A
+  // read in stage 2 goes on, since it needs neither.
   logic [31:0] value_rdata;
   logic [31:0] threshold_rdata;
   logic [31:0] list_rdata;
@@ -443,7 +450,7 @@ module bstm_counter (
     if (rst_q)
       s3_valid <= 1'b0;
     else
-      s3_valid <= s2_valid && !start_walk;
+      s3_valid <= s2_valid && (!start_walk || s2_kind == KIND_READ);
   end
 
   always_ff @(posedge clk) begin
@@ -828,22 +835,18 @@ module bstm_counter (
       read_in_flight <= 1'b0;
     end else begin
       read_pending   <= cread_req | (read_pending & ~read_done);
-      read_in_flight <= issue_read | (read_in_flight & ~read_done & ~(start_walk && s2_valid && s2_kind == KIND_READ));
+      read_in_flight <= issue_read | (read_in_flight & ~read_done);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q)
-      read_ahead <= 4'd0;
-    else if (cread_req)
-      read_ahead <= order_count - {3'd0, order_pop};
-    else if (read_ahead != 4'd0 && order_pop)
-      read_ahead <= read_ahead - 4'd1;
   end
 
   always_ff @(posedge clk) begin
     if (cread_req)
       read_counter <= cread_index;
+  end
+
+  // Compared a cycle ahead to keep the counter compare out of the issue path
+  always_ff @(posedge clk) begin
+    read_on_walk <= (cread_req ? cread_index : read_counter) == (start_walk ? s4_counter : walk_counter);
   end
 
   always_ff @(posedge clk) begin
