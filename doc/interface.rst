@@ -367,8 +367,12 @@ to ERROR, a statistic or CNT_VALUE, passes to the core side. Each of these is
 answered 8 ``clk_axi`` cycles after the request is valid, except a read of
 CNT_VALUE, which also waits for the counter unit and can be held by a release
 walk. With the counter unit idle, a read of CNT_VALUE is answered 11 ``clk_axi``
-cycles after the request is valid. A write to CNT_VALUE is answered without
-waiting for the unit.
+cycles after the request is valid. It does not wait for updates or commands
+transferred before it, nor for a walk or a replayed operation whose releases
+wait for room in the active set, so it is answered at most 13 ``clk_axi``
+cycles after the request is valid unless a walk on another counter is
+releasing posts or waiting for ``tx_ready``. A write to CNT_VALUE is answered
+without waiting for the unit.
 
 .. list-table::
    :header-rows: 1
