@@ -2459,8 +2459,8 @@ module beluga_stm_tb #(
         write_latency = int'(write_edge - read_edge);
       if (!read_completed)
         fail("counter read: CNT_VALUE read not answered while releases wait for the active set");
-      else if (read_latency > 40 || read_response != OKAY || value != 42)
-        fail($sformatf("counter read: CNT_VALUE read answered %h (%b) after %0d clk_axi cycles, expected 42 (OKAY) within 40",
+      else if (read_latency > 13 || read_response != OKAY || value != 42)
+        fail($sformatf("counter read: CNT_VALUE read answered %h (%b) after %0d clk_axi cycles, expected 42 (OKAY) within 13",
                        value, read_response, read_latency));
       if (!write_completed)
         fail("counter read: CNT_VALUE write not answered while releases wait for the active set");
