@@ -1,15 +1,31 @@
 // Spill: active receives younger than the match window, kept as a list in age order.
-module bstm_spill (
+module bstm_spill #(
+  parameter int AHEAD_DEPTH = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // Refill of the window
+  // Reads ahead of the window
   input  logic         refill_request,
   output logic         refill_available,
   output logic [1:0]   refill_in_flight,
+
+  // Refill of the window from the head of the read-ahead buffer
+  input  logic         refill_ready,
   output logic         refill_valid,
   output logic [150:0] refill_entry,       // {handle, initiator, ignore, match}
+
+  // Read-ahead buffer, compared by the window
+  output logic [AHEAD_DEPTH-1:0]                   ahead_valid,
+  output logic [AHEAD_DEPTH-1:0][63:0]             ahead_need_one,
+  output logic [AHEAD_DEPTH-1:0][63:0]             ahead_need_zero,
+  output logic [AHEAD_DEPTH-1:0][11:0]             ahead_initiator,
+  output logic [AHEAD_DEPTH-1:0]                   ahead_any_initiator,
+  output logic [AHEAD_DEPTH-1:0][10:0]             ahead_handle,
+  output logic [AHEAD_DEPTH-1:0]                   ahead_head,        // oldest valid entry
+  output logic [AHEAD_DEPTH-1:0][AHEAD_DEPTH-1:0]  ahead_older,       // [k][j]: entry j older than k
+  input  logic [AHEAD_DEPTH-1:0]                   ahead_take,
 
   // Moves from the append FIFO to the tail
   input  logic         move_valid,
@@ -142,8 +158,95 @@ module bstm_spill (
     data_q <= {rdata_lo[22:0], rdata_hi};
   end
 
-  assign refill_valid = stage3_refill;
-  assign refill_entry = data_q;
+  // READ-AHEAD BUFFER
+  // Entries read for a refill wait here, compared by the window, until the
+  // window has a free slot. They stay in the spill count until they leave, but
+  // their SRAM entries are freed on arrival. Places are taken like window slots,
+  // with an age matrix, so that a take frees its place at once.
+  logic [AHEAD_DEPTH-1:0] land_select;
+  logic [AHEAD_DEPTH-1:0] free_below;
+  logic                   ahead_pop;
+  logic                   ahead_taken;         // a take other than the popped head, last cycle
+  localparam int USED_BITS = $clog2(AHEAD_DEPTH + 4);
+
+  logic [USED_BITS-1:0]   ahead_used;
+  logic [USED_BITS-1:0]   ahead_reserved;
+
+  // Lowest free place
+  always_comb begin
+    free_below = '0;
+    for (int k = 1; k < AHEAD_DEPTH; k++) begin
+      free_below[k] = free_below[k-1] | ~ahead_valid[k-1];
+    end
+    land_select = ~ahead_valid & ~free_below & {AHEAD_DEPTH{landing}};
+  end
+
+  for (genvar k = 0; k < AHEAD_DEPTH; k++) begin : g_ahead
+    logic ahead_clk;
+
+    bstm_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (land_select[k]),
+      .test_enable (scan_en),
+      .gated_clk   (ahead_clk)
+    );
+
+    always_ff @(posedge ahead_clk) begin
+      ahead_need_one[k]      <= data_q[63:0] & ~data_q[127:64];
+      ahead_need_zero[k]     <= ~data_q[63:0] & ~data_q[127:64];
+      ahead_initiator[k]     <= data_q[139:128];
+      ahead_any_initiator[k] <= &data_q[139:128];
+      ahead_handle[k]        <= data_q[150:140];
+    end
+
+    assign ahead_head[k] = ahead_valid[k] & ~|(ahead_valid & ahead_older[k]);
+  end
+
+  // A landed entry is the youngest. Bits of free places are stale and masked.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < AHEAD_DEPTH; k++) begin
+      for (int j = 0; j < AHEAD_DEPTH; j++) begin
+        if (j == k)
+          ahead_older[k][j] <= 1'b0;
+        else if (land_select[k])
+          ahead_older[k][j] <= 1'b1;
+        else if (land_select[j])
+          ahead_older[k][j] <= 1'b0;
+      end
+    end
+  end
+
+  assign ahead_pop = refill_ready & |ahead_valid;
+
+  // The count drops a cycle after a take, which only delays a move
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      ahead_valid <= '0;
+      ahead_taken <= 1'b0;
+    end else begin
+      ahead_valid <= (ahead_valid & ~ahead_take & ~(ahead_head & {AHEAD_DEPTH{ahead_pop}})) | land_select;
+      ahead_taken <= |(ahead_take & ~(ahead_head & {AHEAD_DEPTH{ahead_pop}}));
+    end
+  end
+
+  always_comb begin
+    ahead_used = '0;
+    for (int k = 0; k < AHEAD_DEPTH; k++) begin
+      ahead_used = ahead_used + USED_BITS'(ahead_valid[k]);
+    end
+  end
+
+  // The window rebuilds the masks from the raw form
+  always_comb begin
+    refill_entry = '0;
+    for (int k = 0; k < AHEAD_DEPTH; k++) begin
+      if (ahead_head[k])
+        refill_entry = {ahead_handle[k], ahead_initiator[k], ~(ahead_need_one[k] | ahead_need_zero[k]),
+                        ahead_need_one[k]};
+    end
+  end
+
+  assign refill_valid = ahead_pop;
 
   // PIPELINE CONTROL
   always_ff @(posedge clk) begin
@@ -225,7 +328,7 @@ module bstm_spill (
     if (search_start) begin
       cursor       <= walk;
       cursor_first <= 1'b1;
-      remaining    <= count;
+      remaining    <= unread;
     end else if (search_read) begin
       cursor          <= read_next;
       cursor_previous <= cursor;
@@ -252,9 +355,9 @@ module bstm_spill (
   end
 
   // WALK, TAIL AND COUNTS
-  // An entry stays in the list, and in the count, until it lands in the window's
-  // write register. No head pointer is kept: the head is needed only when no
-  // refill is in flight, and then it is the walk pointer.
+  // An entry stays in the count until it leaves the read-ahead buffer. No head
+  // pointer is kept: a search starts at the walk pointer, once no read is in
+  // flight.
   always_ff @(posedge clk) begin
     if (move_valid)
       tail <= alloc_index;
@@ -276,13 +379,16 @@ module bstm_spill (
       count  <= 9'd0;
       unread <= 9'd0;
     end else begin
-      count  <= count + {8'd0, move_valid} - {8'd0, landing} - {8'd0, hit_valid};
+      count  <= count + {8'd0, move_valid} - {8'd0, ahead_pop} - {8'd0, ahead_taken} - {8'd0, hit_valid};
       unread <= unread + {8'd0, move_valid} - {8'd0, refill_read} - {8'd0, hit_valid};
     end
   end
 
-  assign refill_available = unread != 9'd0;
+  // A read is made only while the buffer will have a place for it, counting the
+  // reads in flight and the entry that leaves in this cycle.
   assign refill_in_flight = {1'b0, stage1_refill} + {1'b0, stage2_refill} + {1'b0, stage3_refill};
+  assign ahead_reserved   = ahead_used + USED_BITS'(refill_in_flight);
+  assign refill_available = (unread != 9'd0) & (ahead_reserved < USED_BITS'(AHEAD_DEPTH) + USED_BITS'(ahead_pop));
 
   // FREE MAP AND ALLOCATION
   // The entry at alloc_index stays free until a move takes it, since frees only
@@ -293,14 +399,15 @@ module bstm_spill (
   logic         candidate_found;
   logic [7:0]   candidate;
   logic         alloc_step;
+  logic         alloc_ready;
 
   assign taken      = {255'd0, 1'b1} << alloc_index;
-  assign alloc_step = move_valid | ~move_room;
+  assign alloc_step = move_valid | ~alloc_ready;
 
   bstm_first_set #(
     .WIDTH (256)
   ) u_alloc (
-    .bits  (free_map & ~(taken & {256{move_room}})),
+    .bits  (free_map & ~(taken & {256{alloc_ready}})),
     .found (candidate_found),
     .index (candidate)
   );
@@ -308,12 +415,15 @@ module bstm_spill (
   always_ff @(posedge clk) begin
     if (rst_q) begin
       alloc_index <= 8'd0;
-      move_room   <= 1'b0;
+      alloc_ready <= 1'b0;
     end else if (alloc_step) begin
       alloc_index <= candidate;
-      move_room   <= candidate_found;
+      alloc_ready <= candidate_found;
     end
   end
+
+  // Entries in the read-ahead buffer have free SRAM entries but still count
+  assign move_room = alloc_ready & ~count[8];
 
   always_ff @(posedge clk) begin
     if (rst_q)

@@ -1,7 +1,8 @@
 // Window of the oldest active receives, each compared with every issued header.
 module bstm_window #(
   parameter int WINDOW_DEPTH = 32,
-  parameter int NUM_COPIES   = 4               // broadcast registers, one per slot group
+  parameter int NUM_COPIES   = 4,              // broadcast registers, one per slot group
+  parameter int AHEAD_DEPTH  = 4               // entries of the spill's read-ahead buffer
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,6 +25,18 @@ module bstm_window #(
   input  logic         wr_valid,
   input  logic [150:0] wr_entry,             // {handle, initiator, ignore, match}
 
+  // Spill read-ahead buffer. A write register loaded while the buffer holds
+  // entries is loaded from its head.
+  input  logic [AHEAD_DEPTH-1:0]                   ahead_valid,
+  input  logic [AHEAD_DEPTH-1:0][63:0]             ahead_need_one,
+  input  logic [AHEAD_DEPTH-1:0][63:0]             ahead_need_zero,
+  input  logic [AHEAD_DEPTH-1:0][11:0]             ahead_initiator,
+  input  logic [AHEAD_DEPTH-1:0]                   ahead_any_initiator,
+  input  logic [AHEAD_DEPTH-1:0][10:0]             ahead_handle,
+  input  logic [AHEAD_DEPTH-1:0]                   ahead_head,
+  input  logic [AHEAD_DEPTH-1:0][AHEAD_DEPTH-1:0]  ahead_older,
+  output logic [AHEAD_DEPTH-1:0]                   ahead_take,
+
   output logic [5:0]   occupancy,
   output logic         full
 );
@@ -42,8 +55,9 @@ module bstm_window #(
   end
 
   // BROADCAST REGISTERS
-  logic [63:0] copy_match     [NUM_COPIES];
-  logic [11:0] copy_initiator [NUM_COPIES];
+  // The last copy serves the write register and the read-ahead buffer
+  logic [63:0] copy_match     [NUM_COPIES+1];
+  logic [11:0] copy_initiator [NUM_COPIES+1];
 
   always_ff @(posedge clk) begin
     if (rst_q)
@@ -52,7 +66,7 @@ module bstm_window #(
       cmp_valid <= issue_valid;
   end
 
-  for (genvar g = 0; g < NUM_COPIES; g++) begin : g_copy
+  for (genvar g = 0; g <= NUM_COPIES; g++) begin : g_copy
     logic copy_clk;
 
     // Kept apart so that synthesis does not merge the copies
@@ -86,11 +100,13 @@ module bstm_window #(
   logic         wr_any_initiator;
   logic [10:0]  wr_handle;
 
+  logic         head_taken;                  // loaded from the buffer head and taken in the same cycle
+
   always_ff @(posedge clk) begin
     if (rst_q)
       wr_valid_q <= 1'b0;
     else
-      wr_valid_q <= wr_valid;
+      wr_valid_q <= wr_valid & ~head_taken;
   end
 
   bstm_clock_gate u_wr_clock_gate (
@@ -165,15 +181,26 @@ module bstm_window #(
     assign slot_handle[i] = handle;
   end
 
-  // The write register shares the last group's broadcast register
-  logic [63:0] wr_mismatch;
-  logic        wr_initiator_ok;
-  logic        wr_hit;
+  // WRITE REGISTER AND READ-AHEAD COMPARE
+  logic [63:0]            wr_mismatch;
+  logic                   wr_initiator_ok;
+  logic                   wr_hit;
+  logic [AHEAD_DEPTH-1:0] ahead_hit;
 
-  assign wr_mismatch     = (copy_match[NUM_COPIES-1] & wr_need_zero)
-                         | (~copy_match[NUM_COPIES-1] & wr_need_one);
-  assign wr_initiator_ok = wr_any_initiator | (copy_initiator[NUM_COPIES-1] == wr_initiator);
+  assign wr_mismatch     = (copy_match[NUM_COPIES] & wr_need_zero)
+                         | (~copy_match[NUM_COPIES] & wr_need_one);
+  assign wr_initiator_ok = wr_any_initiator | (copy_initiator[NUM_COPIES] == wr_initiator);
   assign wr_hit          = wr_valid_q & wr_initiator_ok & ~|wr_mismatch;
+
+  for (genvar k = 0; k < AHEAD_DEPTH; k++) begin : g_ahead
+    logic [63:0] mismatch;
+    logic        initiator_ok;
+
+    assign mismatch     = (copy_match[NUM_COPIES] & ahead_need_zero[k])
+                        | (~copy_match[NUM_COPIES] & ahead_need_one[k]);
+    assign initiator_ok = ahead_any_initiator[k] | (copy_initiator[NUM_COPIES] == ahead_initiator[k]);
+    assign ahead_hit[k] = ahead_valid[k] & initiator_ok & ~|mismatch;
+  end
 
   // AGE MATRIX
   logic [PAIRS-1:0]        lower_older;        // set when the lower slot of the pair is older
@@ -213,24 +240,42 @@ module bstm_window #(
     assign slot_first[i] = slot_hit[i] & ~|(slot_hit & older_than[i]);
   end
 
-  // The write register is the youngest entry, so any slot hit beats it
+  // The write register is younger than every slot, and the read-ahead buffer
+  // younger still. Its head and age matrix come from flops in the spill.
+  logic [AHEAD_DEPTH-1:0] ahead_first;
+  logic                   head_hit;
+  logic                   any_ahead_hit;
+
+  for (genvar k = 0; k < AHEAD_DEPTH; k++) begin : g_ahead_first
+    assign ahead_first[k] = ahead_hit[k] & ~|(ahead_hit & ahead_older[k]);
+  end
+
+  assign head_hit      = wr_valid & |(ahead_hit & ahead_head);
+  assign any_ahead_hit = |ahead_hit;
+
   assign any_slot_hit = |slot_hit;
   assign wr_first     = wr_hit & ~any_slot_hit;
-  assign cmp_hit      = cmp_valid & (any_slot_hit | wr_hit);
+  assign cmp_hit      = cmp_valid & (any_slot_hit | wr_hit | any_ahead_hit);
 
   // TAKE AND INVALIDATE
   // The broadcast registers hold their last header between compares, so the
   // compare valid and the squash qualify the outcome after the first match. This
   // also keeps the squash, which comes from the order unit, off the compare.
+  // The buffer head taken in the cycle it is loaded into the write register
+  // leaves the register empty.
   logic                    take_enable;
   logic [WINDOW_DEPTH-1:0] slot_take;
   logic                    wr_take;
   logic                    take;
+  logic                    window_take;        // a slot, the write register or the head being loaded
 
   assign take_enable = cmp_valid & ~cmp_squash;
   assign slot_take   = slot_first & {WINDOW_DEPTH{take_enable}};
   assign wr_take     = wr_first & take_enable;
-  assign take        = (any_slot_hit | wr_hit) & take_enable;
+  assign ahead_take  = ahead_first & {AHEAD_DEPTH{~any_slot_hit & ~wr_hit & take_enable}};
+  assign head_taken  = head_hit & ~any_slot_hit & ~wr_hit & take_enable;
+  assign take        = (any_slot_hit | wr_hit | any_ahead_hit) & take_enable;
+  assign window_take = (any_slot_hit | wr_hit | head_hit) & take_enable;
 
   always_ff @(posedge clk) begin
     if (rst_q)
@@ -240,17 +285,22 @@ module bstm_window #(
   end
 
   // RESULT
+  // A buffer place taken in one cycle can be written at the end of the next at
+  // the earliest, so its handle is still there for the result.
   logic [WINDOW_DEPTH-1:0] winner;
+  logic [AHEAD_DEPTH-1:0]  ahead_winner;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      res_valid <= 1'b0;
-      res_hit   <= 1'b0;
-      winner    <= '0;
+      res_valid    <= 1'b0;
+      res_hit      <= 1'b0;
+      winner       <= '0;
+      ahead_winner <= '0;
     end else begin
-      res_valid <= take_enable;
-      res_hit   <= take;
-      winner    <= slot_take | (write_select & {WINDOW_DEPTH{wr_take}});
+      res_valid    <= take_enable;
+      res_hit      <= take;
+      winner       <= slot_take | (write_select & {WINDOW_DEPTH{wr_take}});
+      ahead_winner <= ahead_take;
     end
   end
 
@@ -258,6 +308,9 @@ module bstm_window #(
     res_handle = '0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       res_handle = res_handle | (slot_handle[i] & {11{winner[i]}});
+    end
+    for (int k = 0; k < AHEAD_DEPTH; k++) begin
+      res_handle = res_handle | (ahead_handle[k] & {11{ahead_winner[k]}});
     end
   end
 
@@ -274,7 +327,7 @@ module bstm_window #(
     if (rst_q) begin
       occupancy <= '0;
       full      <= 1'b0;
-    end else if (take) begin
+    end else if (window_take) begin
       occupancy <= occupancy_taken;
       full      <= occupancy_taken >= 6'(WINDOW_DEPTH);
     end else begin
