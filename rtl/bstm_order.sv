@@ -116,6 +116,16 @@ module bstm_order #(
   logic         wr_valid;
   logic [150:0] wr_entry;
   logic [5:0]   occupancy;
+
+  logic [3:0]         ahead_valid;
+  logic [3:0][63:0]   ahead_need_one;
+  logic [3:0][63:0]   ahead_need_zero;
+  logic [3:0][11:0]   ahead_initiator;
+  logic [3:0]         ahead_any_initiator;
+  logic [3:0][10:0]   ahead_handle;
+  logic [3:0]         ahead_head;
+  logic [3:0][3:0]    ahead_older;
+  logic [3:0]         ahead_take;
   /* verilator lint_off UNUSEDSIGNAL */
   logic         window_full;               // implied by window_room below
   /* verilator lint_on UNUSEDSIGNAL */
@@ -123,22 +133,31 @@ module bstm_order #(
   bstm_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
   ) u_window (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .issue_valid     (issue_valid),
-    .issue_match     (issue_header[63:0]),
-    .issue_initiator (issue_header[75:64]),
-    .cmp_squash      (squash),
-    .cmp_valid       (cmp_valid),
-    .cmp_hit         (cmp_hit),
-    .res_valid       (window_res_valid),
-    .res_hit         (window_res_hit),
-    .res_handle      (window_res_handle),
-    .wr_valid        (wr_valid),
-    .wr_entry        (wr_entry),
-    .occupancy       (occupancy),
-    .full            (window_full)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .issue_valid         (issue_valid),
+    .issue_match         (issue_header[63:0]),
+    .issue_initiator     (issue_header[75:64]),
+    .cmp_squash          (squash),
+    .cmp_valid           (cmp_valid),
+    .cmp_hit             (cmp_hit),
+    .res_valid           (window_res_valid),
+    .res_hit             (window_res_hit),
+    .res_handle          (window_res_handle),
+    .wr_valid            (wr_valid),
+    .wr_entry            (wr_entry),
+    .ahead_valid         (ahead_valid),
+    .ahead_need_one      (ahead_need_one),
+    .ahead_need_zero     (ahead_need_zero),
+    .ahead_initiator     (ahead_initiator),
+    .ahead_any_initiator (ahead_any_initiator),
+    .ahead_handle        (ahead_handle),
+    .ahead_head          (ahead_head),
+    .ahead_older         (ahead_older),
+    .ahead_take          (ahead_take),
+    .occupancy           (occupancy),
+    .full                (window_full)
   );
 
   // A compare that misses cancels the compare of the header issued behind it, so
@@ -154,6 +173,7 @@ module bstm_order #(
   logic         refill_request;
   logic         refill_available;
   logic [1:0]   refill_in_flight;
+  logic         refill_ready;
   logic         refill_valid;
   logic [150:0] refill_entry;
   logic         move_valid;
@@ -189,24 +209,34 @@ module bstm_order #(
   logic [150:0] act_entry;
 
   bstm_spill u_spill (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .refill_request   (refill_request),
-    .refill_available (refill_available),
-    .refill_in_flight (refill_in_flight),
-    .refill_valid     (refill_valid),
-    .refill_entry     (refill_entry),
-    .move_valid       (move_valid),
-    .move_entry       (append_head_entry),
-    .move_room        (move_room),
-    .search_start     (spill_search_start),
-    .search_match     (slow_header[63:0]),
-    .search_initiator (slow_header[75:64]),
-    .search_done      (spill_search_done),
-    .search_hit       (spill_search_hit),
-    .search_handle    (spill_search_handle),
-    .count            (spill_count)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .refill_request      (refill_request),
+    .refill_available    (refill_available),
+    .refill_in_flight    (refill_in_flight),
+    .refill_ready        (refill_ready),
+    .refill_valid        (refill_valid),
+    .refill_entry        (refill_entry),
+    .ahead_valid         (ahead_valid),
+    .ahead_need_one      (ahead_need_one),
+    .ahead_need_zero     (ahead_need_zero),
+    .ahead_initiator     (ahead_initiator),
+    .ahead_any_initiator (ahead_any_initiator),
+    .ahead_handle        (ahead_handle),
+    .ahead_head          (ahead_head),
+    .ahead_older         (ahead_older),
+    .ahead_take          (ahead_take),
+    .move_valid          (move_valid),
+    .move_entry          (append_head_entry),
+    .move_room           (move_room),
+    .search_start        (spill_search_start),
+    .search_match        (slow_header[63:0]),
+    .search_initiator    (slow_header[75:64]),
+    .search_done         (spill_search_done),
+    .search_hit          (spill_search_hit),
+    .search_handle       (spill_search_handle),
+    .count               (spill_count)
   );
 
   bstm_append_fifo u_append (
@@ -254,13 +284,11 @@ module bstm_order #(
   // From a miss until its header is resolved, no receive moves between the
   // window, the spill and the append FIFO, and no activation starts.
   logic       freeze;
-  logic [6:0] window_planned;
   logic       window_room;
   logic       write_loaded;
 
-  assign freeze         = (header_state != HEADER_FAST) | squash;
-  assign window_planned = {1'b0, occupancy} + {5'd0, refill_in_flight};
-  assign window_room    = window_planned < 7'(WINDOW_DEPTH);
+  assign freeze      = (header_state != HEADER_FAST) | squash;
+  assign window_room = occupancy < 6'(WINDOW_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst_q)
@@ -270,10 +298,11 @@ module bstm_order #(
   end
 
   // REFILLS AND MOVES
-  // A refill read lands in the write register three cycles after its request.
-  // It is made only while the window will still have a free slot then, counting
-  // the reads already in flight.
-  assign refill_request = ~freeze & refill_available & window_room;
+  // Refill reads fill the spill's read-ahead buffer, which the window compares,
+  // and the buffer head goes to the write register whenever the window has a
+  // free slot.
+  assign refill_request = ~freeze & refill_available;
+  assign refill_ready   = ~freeze & window_room;
   assign move_valid     = ~freeze & ~refill_request & append_head_live & move_room;
   assign append_pop     = move_valid | (~freeze & ~append_empty & ~append_head_live);
 
