@@ -27,9 +27,10 @@ a header's spill search.
        head pointer moved at the read, the receive was lost. If it waits, the
        receive could be taken twice.
      - high
-     - The spill head moves only when the entry reaches the write register. A
-       header that misses waits for refill reads in flight, is compared again and
-       only then searches the spill.
+     - Refill reads land in a read-ahead buffer that the window compares, and a
+       receive stays in the spill count until it leaves the buffer. A header that
+       misses waits for refill reads in flight, is compared again and only then
+       searches the spill entries not yet read.
      - bench ``R1`` (header 0 to 3 cycles after the freeing hit), pipeline model
    * - R2
      - An update during a release walk releases the head again, and an append

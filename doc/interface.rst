@@ -324,6 +324,10 @@ until receives match them.
 Rates and latencies
 ~~~~~~~~~~~~~~~~~~~
 
+A window hit is a header whose first match is among the oldest WINDOW_DEPTH
+active receives, including those being refilled from the spill. Both window-hit
+figures below hold for every such header.
+
 .. list-table::
    :header-rows: 1
 

@@ -126,15 +126,24 @@ Window slots never move. An age matrix, one bit for each pair of slots, records
 which is older. The first match is the matching slot that no older matching slot
 precedes. Compare, first match and clearing the winner's valid bit close in one
 cycle, so a header one cycle later cannot take the same receive. The header is
-copied into four broadcast registers, each placed beside a quarter of the slots,
-so that no net of the compare crosses the whole window. Each slot has its own
-clock gate, enabled only when the slot is written.
+copied into five broadcast registers. Four are placed each beside a quarter of
+the slots, and the fifth beside the write register and the spill's read-ahead
+buffer, so that no net of the compare crosses the whole window. Each slot has its
+own clock gate, enabled only when the slot is written.
 
-One write register fills a free slot each cycle, either from the spill head
-(refill) or from a new activation. In the cycle after it is loaded it is compared
-like a slot, as the youngest entry, and at the end of that cycle it is written
-into a free slot, unless it won that compare, in which case it is consumed. A spill
-entry leaves the spill only when it reaches the write register.
+One write register fills a free slot each cycle, either from the head of the
+read-ahead buffer (refill) or from a new activation. In the cycle after it is
+loaded it is compared like a slot, and at the end of that cycle it is written
+into a free slot, unless it won that compare, in which case it is consumed. The
+buffer head is loaded whenever the window has a free slot, that is, while the
+slots and the write register together hold fewer than WINDOW_DEPTH receives.
+
+The four entries of the read-ahead buffer are compared with every header in the
+same cycle as the slots. The slots are older than the write register, and the
+write register older than every buffer entry, so the first match is the oldest
+matching slot, else the write register, else the oldest matching buffer entry.
+A buffer entry that wins frees its place at once, as a slot does. If the buffer
+head wins in the cycle it is loaded, the write register stays empty.
 
 Spill
 ~~~~~
@@ -147,6 +156,27 @@ could be walked only every second cycle (about 0.57 hits a cycle in a long
 burst). A search hit unlinks the entry from the middle and frees it at once, so
 removals never cost capacity. Refill reads win the spill port over moves from the
 append FIFO.
+
+Refill reads run ahead of the window into a read-ahead buffer of four entries in
+flops, kept in age order by a small age matrix. An entry is stored in the
+mask form that the compare uses: the bits that must be one, the bits that must
+be zero, the initiator, an any-initiator bit and the handle (152 bits). A
+read is made whenever the buffer will have a place for it, counting the reads in
+flight and the entry that leaves in that cycle. Four entries cover the three
+stages of an SRAM read and the head, so a burst of hits keeps one refill a cycle.
+The SRAM word of an entry is freed when the entry lands in the buffer, but the
+receive stays in the spill count (STATUS) until it leaves the buffer, for the
+write register or by a hit, and moves from the append FIFO stop at 256. The
+capacity of the active set is therefore unchanged.
+
+Append FIFO
+~~~~~~~~~~~
+
+The append FIFO holds the youngest active receives in eight places of flops,
+each with a live bit. A new receive goes into the lowest free place, and one flop
+for each pair of places (28) records which of the two is older, so the head is
+the oldest live entry. A hit in the slow path or a move to the spill frees its
+place at once. Room and empty come from the live bits.
 
 Header path
 ~~~~~~~~~~~
@@ -166,18 +196,21 @@ Header path
        the issue pointer is loaded into the broadcast registers
    * - compare
      - 2
-     - masked compare of every slot and the write register, first match, clear
-       of the winner's valid bit, winner registered, miss flag registered
+     - masked compare of every slot, the write register and the read-ahead
+       buffer entries, first match, clear of the winner's valid bit, winner
+       registered, miss flag registered
    * - result
      - 3
-     - handle of the registered winner, result word written into the result FIFO
+     - handle of the registered winner (slot or buffer entry), result word
+       written into the result FIFO
    * - output
      - 4
      - ``res_valid``, ``res_data`` from the output register
 
-A window hit reaches ``res_valid`` 5 cycles after its transfer, within the
-6 cycles allowed. A header leaves the header FIFO (commit pointer) only when it is
-resolved. The result FIFO is a 16-entry ring behind the output register. Results
+A window hit is a header whose first match is among the oldest WINDOW_DEPTH
+active receives, including those being refilled from the spill. It reaches
+``res_valid`` 5 cycles after its transfer, within the 6 cycles allowed. A
+header leaves the header FIFO (commit pointer) only when it is resolved. The result FIFO is a 16-entry ring behind the output register. Results
 are always written into the ring, and a result that goes straight to the empty
 output register is skipped by the read pointer, so ``res_ready`` only drives the
 pop. When a header's result and a late match are decided in one cycle, the
@@ -192,10 +225,13 @@ issue pointer returns to the missing header. Then:
 
 1. The header waits until no refill read is in flight, the write register is empty,
    no activation is being processed and no compaction runs. From then until it is
-   resolved, refills, append FIFO moves and activations are frozen.
-2. It is compared again against the window. A receive that was in transit from
-   the spill when it first missed (design review R1) is now in a slot.
-3. On a second miss it searches the spill in list order, one entry a cycle.
+   resolved, refill reads, loads from the read-ahead buffer, append FIFO moves and
+   activations are frozen.
+2. It is compared again against the slots and the read-ahead buffer. A receive
+   that was in transit from the spill when it first missed (design review R1) is
+   now in one of them.
+3. On a second miss it searches the spill entries not yet read into the buffer,
+   in list order, one entry a cycle.
 4. Then it searches all append FIFO entries at once. The oldest match wins.
 5. On a miss everywhere it is written to the tail of the unexpected list and gives
    an unexpected result.
@@ -212,8 +248,9 @@ header is in the slow path and only while the append FIFO has a free entry. A
 header's turn at the sequence point is the cycle after its first compare, when its
 miss flag is set. An activation that starts in the cycle of that compare goes
 first, and the header finds the receive when it is compared again. With the unexpected list empty, the receive goes to
-the write register if the spill and the append FIFO are empty and the window has a
-free slot, and otherwise to the tail of the append FIFO. With the list not empty,
+the write register if the spill (read-ahead buffer included) and the append FIFO
+are empty and the window has a free slot, and otherwise to the tail of the append
+FIFO. With the list not empty,
 the receive first searches it from the oldest entry, two entries a cycle. A hit
 gives a late-match result, removes the header, and the receive is done. A miss
 continues as with an empty list. While an activation searches, headers that hit the
@@ -610,31 +647,24 @@ Sizes
    * - WINDOW_DEPTH
      - synthesized cells
      - flops
-     - placed cells
-     - WNS at placement
    * - 24
-     - 55,415
-     - 15,792
-     - 63,678
-     - +55.7 ps
+     - 61,303
+     - 16,515
    * - 32
-     - 58,976
-     - 17,244
-     - 67,844
-     - +57.4 ps
+     - 61,303
+     - 17,967
    * - 40
-     - 62,072
-     - 18,768
-     - not placed
-     -
+     - 64,738
+     - 19,483
 
-Placed cells are signoff's ``placed_cells``, without taps, end caps and fill. The
-plan's table counted 13,300 flops. The block has 15,792 at WINDOW_DEPTH 24,
-because of the spill's 2,048 next-pointer flops, the append FIFO (1,208), the
-header FIFO (968), the result FIFO (928), the unexpected list's valid map (512)
-and the TX queue (770). Window depth moves the count least of these, so
-WINDOW_DEPTH is set to 24, the value nearest 50,000 placed cells, which is still
-about 27% over.
+Synthesized cells include the nine macros. Placed cells are signoff's
+``placed_cells``, without taps, end caps and fill. The plan's table counted
+13,300 flops. The block has 16,515 at WINDOW_DEPTH 24, because of the spill's
+2,048 next-pointer flops and its read-ahead buffer (624), the append FIFO
+(1,252), the header FIFO (968), the result FIFO (928), the unexpected list's
+valid map (512) and the TX queue (770). Window depth moves the count least of
+these, so WINDOW_DEPTH is set to 24, the smallest value accepted and the one
+nearest 50,000 placed cells.
 
 Model checking
 --------------
