@@ -7,7 +7,7 @@ const
   PORT: 2;
   RECEIVES: 6;                  -- WINDOW + SPILL + APPEND
   WINDOW_QUEUE: 4;              -- PORT + WINDOW
-  ACT_NEEDS_ROOM: true;
+  ACT_PARKS: true;
   FREEZE_MOVES: true;
 
 type
@@ -75,6 +75,7 @@ var
   act: ActState;
   act_tag: Tag;
   act_position: 0..UNEXP-1;
+  act_parked: boolean;          -- searched and missed without room, nothing stored since
 
   -- reference post order
   posted: array[Rank] of Tag;
@@ -348,6 +349,7 @@ begin
   act := ActNone;
   undefine act_tag;
   undefine act_position;
+  act_parked := false;
   undefine posted;
   posted_count := 0;
   drain := false;
@@ -373,6 +375,7 @@ ruleset t: Tag do
   begin
     act := ActWait;
     act_tag := t;
+    act_parked := false;
   end;
 end;
 
@@ -501,6 +504,7 @@ begin
   check_unexpected(headers[0].tag);
   unexpected[unexpected_count] := headers[0].tag;
   unexpected_count := unexpected_count + 1;
+  act_parked := false;
   resolve_oldest();
   end_slow_path();
 end;
@@ -571,14 +575,17 @@ begin
 end;
 
 -- ACTIVATION
+-- A list search needs no room. Placement does, and a parked activation is
+-- placed without a search while no header has been stored since its miss.
 
 rule "activation starts"
   act = ActWait & order = Idle & !unissued_header()
-  & (!ACT_NEEDS_ROOM | append_count < APPEND)
+  & ((unexpected_count != 0 & !act_parked) | append_count < APPEND)
 ==>
 begin
-  if unexpected_count = 0 then
+  if unexpected_count = 0 | act_parked then
     act := ActMove;
+    act_parked := false;
   else
     act := ActSearch;
     act_position := 0;
@@ -638,7 +645,25 @@ begin
   undefine act_tag;
 end;
 
+rule "activation parks"
+  ACT_PARKS & act = ActMove & append_count = APPEND
+==>
+begin
+  act := ActWait;
+  act_parked := true;
+end;
+
 -- PROPERTIES
+
+function stored_match(tag: Tag): boolean;
+begin
+  for i := 0 to UNEXP-1 do
+    if i < unexpected_count & matches(tag, unexpected[i]) then
+      return true;
+    end;
+  end;
+  return false;
+end;
 
 -- ranks 0, 1, 2 and on, from the window to the append FIFO
 function stores_in_post_order(): boolean;
@@ -681,5 +706,9 @@ invariant "refill reads only cover the spill"
 liveness "every header past the port is resolved"
   header_count = 0;
 
-liveness "an activation is placed unless every store is full"
-  act = ActNone | (window_count + pending_writes() = WINDOW & spill_count = SPILL & append_count = APPEND);
+liveness "an activation leaves unless every store is full and no stored header matches it"
+  act = ActNone | (window_count + pending_writes() = WINDOW & spill_count = SPILL & append_count = APPEND
+                   & !stored_match(act_tag));
+
+cover "a parked activation lets a missed header through the slow path"
+  act = ActWait & act_parked & order = SlowReplay;

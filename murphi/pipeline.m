@@ -7,7 +7,7 @@ const
   HDR_FIFO: 3;
   RES_FIFO: 3;
   RECEIVES: 6;                  -- WINDOW + SPILL + APPEND
-  ACT_NEEDS_ROOM: true;
+  ACT_PARKS: true;
   FREEZE_MOVES: true;
   LINKS_IN_FLOPS: true;
 
@@ -89,6 +89,7 @@ type
     act: ActState;
     act_tag: Tag;
     act_position: 0..UNEXP-1;
+    act_parked: boolean;        -- searched and missed without room, nothing stored since
 
     result_count: 0..RES_FIFO;
 
@@ -317,6 +318,7 @@ begin
   q.compacting := false;
   q.act_ready := true;
   q.act := ActNone;
+  q.act_parked := false;
   q.result_count := 0;
   q.posted_count := 0;
   q.stored_count := 0;
@@ -357,12 +359,14 @@ var compact_start: boolean;
 var place: boolean;
 var found: 0..UNEXP;
 var result_room: 0..RES_FIFO;
+var credit: 0..HDR_FIFO+3;
 begin
   n := q;
   fast_miss := q.result.valid & !q.result.hit & !q.result.replay;
   occupancy := q.window_count + (q.write_valid ? 1 : 0);
   reads := in_flight(q);
   waiting := pending(q);
+  credit := waiting + (q.hdr_ready ? 1 : 0) + 1;
   result_write := false;
   slow_start := false;
 
@@ -478,6 +482,7 @@ begin
     end;
   case SlowStore:
     store(n, q.headers[0]);
+    n.act_parked := false;
     commit(n);
     if result_write then error "two result writes in one cycle"; end;
     result_write := true;
@@ -574,16 +579,19 @@ begin
   end;
 
   -- ACTIVATION
+  -- A list search needs no room. Placement does, and a parked activation is
+  -- placed without a search while no header has been stored since its miss.
   write_room := q.spill_count = 0 & q.append_count = 0 & occupancy + reads < WINDOW;
   result_room := RES_FIFO - q.result_count;
   place := false;
   switch q.act
   case ActWait:
-    if q.order = Idle & !fast_miss & !q.compacting & !compact_start
-       & (!ACT_NEEDS_ROOM | q.append_count < APPEND) then
-      if q.live = 0 then
-        place := true;
-      elsif result_room >= waiting + 1 then
+    if q.order = Idle & !fast_miss & !q.compacting & !compact_start then
+      if q.live = 0 | q.act_parked then
+        if q.append_count < APPEND then
+          place := true;
+        end;
+      elsif result_room >= credit then
         n.act := ActSearch;
         n.act_position := 0;
       end;
@@ -633,14 +641,21 @@ begin
       post(n, q.act_tag);
       n.act := ActNone;
       undefine n.act_tag;
+    elsif ACT_PARKS then
+      n.act := ActWait;
+      n.act_parked := true;
     else
       n.act := ActMove;
     end;
+  end;
+  if n.act = ActNone then
+    n.act_parked := false;
   end;
 
   if act_in <= TAGS then
     n.act := ActWait;
     n.act_tag := act_in;
+    n.act_parked := false;
   end;
 
   -- RESULT FIFO
@@ -655,9 +670,12 @@ begin
   end;
 
   -- CREDITS
-  n.hdr_ready := pending(n) + 2 <= HDR_FIFO
-                 & UNEXP - n.used >= pending(n) + 2
-                 & RES_FIFO - n.result_count >= pending(n) + 2;
+  -- From the registers before this edge. A header transferred at this edge
+  -- counts while hdr_ready is high, and a held activation keeps a result entry
+  -- for its late match.
+  n.hdr_ready := credit <= HDR_FIFO
+                 & UNEXP - q.used >= credit
+                 & RES_FIFO - q.result_count >= credit + (q.act != ActNone ? 1 : 0);
   n.act_ready := n.act = ActNone;
 
   q := n;
@@ -665,6 +683,21 @@ end;
 end;
 
 -- PROPERTIES
+
+function stored_match(s: State; tag: Tag): boolean;
+begin
+  for i := 0 to UNEXP-1 do
+    if i < s.stored_count & matches(tag, s.stored[i]) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function act_waits_on_list(s: State): boolean;
+begin
+  return (s.act = ActWait | s.act = ActSearch | s.act = ActMove) & stored_match(s, s.act_tag);
+end;
 
 -- ranks 0, 1, 2 and on, from the window to the append FIFO
 function stores_in_post_order(s: State): boolean;
@@ -722,11 +755,11 @@ invariant "refill reads only cover the spill"
 liveness "every header past the port is resolved"
   pending(q) = 0;
 
-liveness "an activation is placed unless every store is full"
-  q.act = ActNone | q.posted_count = RECEIVES;
+liveness "an activation leaves unless every store is full and no stored header matches it"
+  q.act = ActNone | (q.posted_count = RECEIVES & !stored_match(q, q.act_tag));
 
-liveness "header intake reopens unless the list is full of live headers"
-  q.hdr_ready | q.live > UNEXP - 2;
+liveness "header intake reopens unless the list is full of live headers that no activation matches"
+  q.hdr_ready | (q.live = UNEXP & !act_waits_on_list(q));
 
 cover "refill reads back to back"
   q.refill1 & q.refill2;
@@ -742,3 +775,9 @@ cover "a header waits for a refill in flight"
 
 cover "an activation searches while a hit result is written"
   q.act = ActSearch & q.result.valid & q.result.hit;
+
+cover "a parked activation lets a missed header through the slow path"
+  q.act = ActWait & q.act_parked & q.order = SlowReplay;
+
+cover "a late match while every store is full"
+  q.act = ActLate & q.posted_count = RECEIVES;

@@ -288,7 +288,10 @@ module bstm_order #(
   logic       act_accept;
   logic       act_blocked;
   logic       act_may_start;
+  logic       act_parked;
   logic       direct_ok;
+  logic       place_room;
+  logic       search_missed;
   logic       place_now;
   logic       place_after;
   logic       place;
@@ -314,11 +317,18 @@ module bstm_order #(
   assign act_blocked   = (header_state != HEADER_FAST) | squash | compact_busy | compact_start;
   assign act_may_start = act_valid_q & (act_state == ACT_IDLE) & ~act_blocked;
   assign direct_ok     = (spill_count == 9'd0) & append_empty & window_room;
+  assign place_room    = direct_ok | append_room;
 
-  assign place_now         = act_may_start & (unexp_live == 10'd0) & (direct_ok | append_room);
-  assign list_search_start = act_may_start & (unexp_live != 10'd0) & append_room & search_credit;
+  // The list search needs no room, since a late match takes no place in the
+  // active set. A miss without room parks the activation outside the search, so
+  // that a header that misses meanwhile can take the slow path. A parked
+  // activation is placed once there is room, and searches again once a header
+  // has been stored.
+  assign place_now         = act_may_start & ((unexp_live == 10'd0) | act_parked) & place_room;
+  assign list_search_start = act_may_start & (unexp_live != 10'd0) & ~act_parked & search_credit;
   assign late_match        = (act_state == ACT_SEARCH) & list_search_done & list_search_hit;
-  assign place_after       = (act_state == ACT_SEARCH) & list_search_done & ~list_search_hit;
+  assign search_missed     = (act_state == ACT_SEARCH) & list_search_done & ~list_search_hit;
+  assign place_after       = search_missed & place_room;
   assign place             = place_now | place_after;
   assign place_direct      = place & direct_ok;
   assign push_valid        = place & ~direct_ok;
@@ -338,6 +348,13 @@ module bstm_order #(
       act_valid_q <= act_valid_next;
       act_ready_q <= core_ready & ~act_valid_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q | act_done | store_valid)
+      act_parked <= 1'b0;
+    else if (search_missed)
+      act_parked <= 1'b1;
   end
 
   // WRITE REGISTER
@@ -483,15 +500,18 @@ module bstm_order #(
 
   // CREDITS
   // Headers past the port: the port register and the header FIFO up to the commit
-  // pointer. Two more may be transferred before a lowered hdr_ready takes effect,
-  // so each resource must hold the headers past the port plus two. While an
-  // activation is held, one more result entry is kept for its late match, and a
-  // list search starts only while that entry is still free after the two.
+  // pointer. A header transferred in this cycle is not among them yet, and one
+  // more can follow before a lowered hdr_ready takes effect, so each resource must
+  // hold the headers past the port plus one, and plus two while hdr_ready is
+  // high. The exact count lets the last free list position reopen intake. While
+  // an activation is held, one more result entry is kept for its late match, so
+  // a list search needs room only for the headers already let in and its own
+  // result.
   logic [4:0] headers_need;
 
   assign headers_past  = {3'd0, port_valid} + (write_pointer - commit_pointer);
-  assign headers_need  = {1'b0, headers_past} + 5'd2;
-  assign search_credit = result_free >= headers_need + 5'd1;
+  assign headers_need  = {1'b0, headers_past} + 5'd1 + {4'd0, hdr_ready_q};
+  assign search_credit = result_free >= headers_need;
 
   always_ff @(posedge clk) begin
     if (rst_q)
