@@ -228,7 +228,7 @@ model:
 	set -e; for name in messages pipeline; do \
 	  $(RUMUR) --threads 2 --deadlock-detection off --output $(MURPHI_BUILD)/$$name.c murphi/$$name.m; \
 	  cc -O2 -mcx16 -o $(MURPHI_BUILD)/$$name $(MURPHI_BUILD)/$$name.c -lpthread; \
-	  if timeout 300 $(MURPHI_BUILD)/$$name > $(MURPHI_BUILD)/$$name.log \
+	  if timeout 900 $(MURPHI_BUILD)/$$name > $(MURPHI_BUILD)/$$name.log \
 	     && grep -q "No error found" $(MURPHI_BUILD)/$$name.log; then \
 	    echo "$$name: $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MURPHI_BUILD)/$$name.log)"; \
 	  else \

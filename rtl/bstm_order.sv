@@ -304,7 +304,7 @@ module bstm_order #(
   assign refill_request = ~freeze & refill_available;
   assign refill_ready   = ~freeze & window_room;
   assign move_valid     = ~freeze & ~refill_request & append_head_live & move_room;
-  assign append_pop     = move_valid | (~freeze & ~append_empty & ~append_head_live);
+  assign append_pop     = move_valid;
 
   // ACTIVATIONS
   typedef enum logic {
