@@ -138,18 +138,23 @@ a header's spill search.
        the sender keeps unique among stored headers.
      - bench ``S5``
    * - M1
-     - Found by both Murphi models. An activation that starts without room in the
-       append FIFO waits for a window hit, while a header that missed waits for
-       that activation, and nothing moves again.
+     - Found by both Murphi models. An activation that holds the sequence point
+       while it waits for room in the append FIFO waits for a window hit, while a
+       header that missed waits for that activation, and nothing moves again.
      - high
-     - An activation starts (list search or placement) only while the append FIFO
-       has a free entry.
-     - bench ``M1``, both models
+     - A list search starts without room, because a late match takes no place in
+       the active set. An activation that misses without room is parked. It stays
+       held but no longer counts as in progress, so the missed header goes through
+       the slow path. It is placed once there is room and searches the list again
+       after every stored header.
+     - bench ``M1`` and the ``full_list`` run, both models
    * - M2
      - Found by the pipeline model. With the credit counted from the headers past
        the port in the current cycle, a late match and two newly transferred
        headers overflow the result FIFO while ``res_ready`` is low.
      - high
-     - Every resource is counted for the headers past the port plus two, and a
-       list search starts only with one more result entry free.
+     - Every resource is counted for the headers past the port plus one, and plus
+       two while ``hdr_ready`` is high. A list search starts with that many result
+       entries free, because ``hdr_ready`` keeps one more while an activation is
+       held.
      - bench ``M2``, pipeline model

@@ -319,7 +319,13 @@ enough that every header past the port finds room in the unexpected list and in
 the result FIFO, with one result entry kept for a late match. Removal from the
 middle of the active set or of the unexpected list never costs capacity. If the
 unexpected list is full of headers that no receive matches, ``hdr_ready`` stays low
-until receives match them.
+until receives match them. One free position is enough to raise it again.
+
+A late match needs no place in the active set, so a released receive that a
+stored header matches is late-matched even while the active set is full. A
+released receive that matches no stored header waits for a place, and later
+releases wait behind it, including those that a stored header matches. A header
+stored while it waits can still be late-matched by it.
 
 Rates and latencies
 ~~~~~~~~~~~~~~~~~~~

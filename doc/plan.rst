@@ -243,20 +243,41 @@ append FIFO to the spill, and the search sees the active list in order.
 Activations
 ~~~~~~~~~~~
 
-Activations are processed one at a time, in release order, only while no
-header is in the slow path and only while the append FIFO has a free entry. A
-header's turn at the sequence point is the cycle after its first compare, when its
-miss flag is set. An activation that starts in the cycle of that compare goes
-first, and the header finds the receive when it is compared again. With the unexpected list empty, the receive goes to
-the write register if the spill (read-ahead buffer included) and the append FIFO
-are empty and the window has a free slot, and otherwise to the tail of the append
-FIFO. With the list not empty,
-the receive first searches it from the oldest entry, two entries a cycle. A hit
-gives a late-match result, removes the header, and the receive is done. A miss
-continues as with an empty list. While an activation searches, headers that hit the
-window keep flowing. The first header that misses waits for the search to end
-(slow path step 1), so a header that misses is always in the list before a later
-activation searches it.
+Activations are processed one at a time, in release order, and only while no
+header is in the slow path. A header's turn at the sequence point is the cycle
+after its first compare, when its miss flag is set. An activation that starts in
+the cycle of that compare goes first, and the header finds the receive when it is
+compared again.
+
+With the unexpected list empty, the receive is placed. It goes to the write
+register if the spill (read-ahead buffer included) and the append FIFO are empty
+and the window has a free slot, and otherwise to the tail of the append FIFO.
+Placement waits until one of the two has room. With the list not empty, the
+receive first searches it from the oldest entry, two entries a cycle, with or
+without room in the active set, because a late match takes no place there. A hit
+gives a late-match result, removes the header, and the receive is done. On a miss
+the receive is placed in the same cycle if there is room. While an activation
+searches, headers that hit the window keep flowing. The first header that misses
+waits for the search to end (slow path step 1), so a header that misses is always
+in the list before a later activation searches it.
+
+An activation that misses the list without room is parked (``act_parked``). It
+stays held, so the releases behind it wait, but it no longer counts as in
+progress, and a header that misses meanwhile drains and goes through the slow
+path. Without parking, the activation would wait for a window hit while the
+header that would give the hit waits for the activation (see Model checking). A
+parked activation is placed without another search once there is room. A header
+stored in the list clears the flag, and the activation searches the list again,
+so it late-matches a stored header that matches it even while the active set
+stays full.
+
+The rule has two known weaknesses:
+
+* A parked activation that matches no stored header holds every release behind
+  it, including releases that would late-match, until a window hit makes room.
+* Every header stored while an activation is parked starts a new list search.
+  Over a full list that takes about 260 cycles (one pair of positions a cycle
+  and three read stages), and a header that misses meanwhile waits for it.
 
 Unexpected list
 ~~~~~~~~~~~~~~~
@@ -280,24 +301,30 @@ Credits
 ~~~~~~~
 
 Let P be the headers past the port and not yet resolved: the port register and
-the header FIFO up to its commit pointer. ``hdr_ready`` is a register, so two more
-headers can be transferred before a lowered ``hdr_ready`` takes effect. Every
-resource is therefore counted for P + 2 headers. ``hdr_ready`` is high only while
+the header FIFO up to its commit pointer. ``hdr_ready`` is a register. While it is
+high, a header transferred in the current cycle is not yet in P, and one more can
+be transferred before a lowered ``hdr_ready`` takes effect. While it is low, no
+header is transferred in the current cycle, and one can follow in the next. Every
+resource is therefore counted for C headers, with C = P + 1 while ``hdr_ready`` is
+low and C = P + 2 while it is high. ``hdr_ready`` is high in the next cycle only
+while
 
 * the core is ready (its memories are cleared);
-* P + 2 is at most the header FIFO depth (8);
-* the unexpected list has at least P + 2 free positions;
-* the result FIFO has at least P + 2 free entries, and one more while an
-  activation is waiting at the sequence point.
+* C is at most the header FIFO depth (8), so P never exceeds 8;
+* the unexpected list has at least C free positions;
+* the result FIFO has at least C free entries, and one more while an activation
+  is held (from its transfer until it is placed or late-matched).
 
-An activation starts its list search only while the result FIFO has at least
-P + 3 free entries, so its late match always finds room behind every header past
-the port. An activation also starts (list search or placement) only while the
-append FIFO has a free entry. Without that rule an activation that finds no room
-waits for a window hit, while the header that would give the hit waits for the
-activation (found by the pipeline model, see Model checking). The counter unit's
-release walk stops while the TX queue or the activation input cannot take a post.
-Every header past the port is therefore resolved, and no stop waits on another.
+The count is exact so that a single free position reopens intake. On a full list
+with no header past the port, C is 1, so the position freed by one late match
+raises ``hdr_ready`` again.
+
+An activation starts its list search only while the result FIFO has at least C
+free entries. The ``hdr_ready`` check already keeps one more entry while the
+activation is held, so the late match always finds an entry behind every header
+let in. The counter unit's release walk stops while the TX queue or the
+activation input cannot take a post. Every header past the port is therefore
+resolved, and no stop waits on another.
 
 Envelope of refills and appends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -669,39 +696,58 @@ nearest 50,000 placed cells.
 Model checking
 --------------
 
-The ordering rules were model-checked in Murphi before the RTL was written
-(``make model``, outside CI, rumur with its C compiled at ``-O2 -mcx16``). Both
-models check ownership (no receive or header taken twice or lost), data (each
-result against a reference list of active receives in post order and of stored
-headers), order (every result belongs to the oldest unresolved header) and
-deadlock (from every state, with all input stopped, every header past the port is
-resolved).
+The ordering rules are model-checked in Murphi (``make model``, outside CI,
+rumur with two threads and its C compiled at ``-O2 -mcx16``). Both models check:
+
+* ownership (no receive or header is taken twice or lost);
+* data (each result against a reference list of active receives in post order
+  and of stored headers);
+* order (every result belongs to the oldest unresolved header);
+* header progress (from every state, with all input stopped, every header past
+  the port is resolved);
+* activation progress (every activation leaves, by a late match or a placement,
+  unless the window, the spill and the append FIFO are all full and no stored
+  header matches it).
+
+The pipeline model also checks that ``hdr_ready`` rises again unless the list is
+full of live headers that no held activation matches. It takes its credits from
+the registers before the edge, as the RTL does.
 
 .. list-table::
    :header-rows: 1
 
    * - model
      - sizes
-     - states, time
+     - states, rules fired, time
    * - ``messages.m``: every step is a message, fired in any order. A reply that a
        state does not expect is an error
      - 2 tags and a wildcard receive, window 2, spill 2, append FIFO 2, list 3,
        2 headers past the port
-     - 6.4 million, about 2 minutes
+     - 6,412,168, 21,387,933, 140 s
    * - ``pipeline.m``: the ordering unit cycle by cycle, inputs and ``res_ready``
-       free in every cycle
+       free in every cycle. It has no read-ahead buffer, and a refill read lands
+       in the write register two cycles after it issues
      - window 2 and the write register, spill 3, append FIFO 1, list of 4
        positions, header FIFO 3, result FIFO 3
-     - 3.1 million, about 2 minutes
+     - 11,157,712, 35,642,632, 494 s
+
+Covers show that the models reach the cases the rules are made for: refill reads
+back to back, a header waiting for a refill in flight, an activation searching
+while a hit result is written, a late match waiting for the result write port,
+compaction moving a stored header, a late match while every store is full, and
+(in both models) a parked activation letting a missed header through the slow
+path.
 
 What they found:
 
-* An activation that starts without append FIFO room can wait for a window hit
-  while the header that would hit waits for the activation. Both models deadlock.
-  The rule that an activation starts only with append FIFO room was added.
-* If the credit counts only the headers past the port in the current cycle, the
-  result FIFO overflows when a late match and two newly transferred headers meet.
-  The credit counts P + 2 (see Credits).
+* An activation that waits for append FIFO room while it still counts as in
+  progress can wait for a window hit while the header that would hit waits for
+  the activation. Both models deadlock. A miss without room therefore parks the
+  activation (see Activations).
+* If the credit counts only the headers past the port, the result FIFO
+  overflows when a late match and two newly transferred headers meet. The count
+  C includes the header transferred in the current cycle and the one behind it
+  (see Credits).
 * Each of these, taken out of the model, gives a counterexample, which the
   testbench repeats as a sequence: the squash of the compare behind a miss, the
   wait for refill reads in flight, the freeze of receive moves during a header's
@@ -710,9 +756,9 @@ What they found:
 
 Decisions the models fixed: only the compare in the cycle of a registered miss is
 squashed; "being processed" for an activation means searching, waiting to be
-placed or holding a late result; refill reads may issue during the slow path's
-wait, and the freeze starts in the cycle the wait ends. The models leave out
-bit-level matching, message ids and handles, the SRAM latency of searches and
-compaction, bank pairing, ring wrap, the spill's link and free-map mechanics,
-resets, the counter unit, TX and AXI, and all throughput and latency figures.
-
+placed after a search or holding a late result, and never parked; refill reads
+may issue during the slow path's wait, and the freeze starts in the cycle the
+wait ends. The models leave out bit-level matching, message ids and handles, the
+SRAM latency of searches and compaction, bank pairing, ring wrap, the spill's
+link and free-map mechanics, resets, the counter unit, TX and AXI, and all
+throughput and latency figures.
