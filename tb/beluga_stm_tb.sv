@@ -2358,8 +2358,8 @@ module beluga_stm_tb #(
       if (hdr_ready)
         fail("full list: hdr_ready high with the unexpected list full");
 
-      // The first late match leaves one free position, and hdr_ready needs
-      // two with no header past the port, so a second one follows
+      // Each late match leaves one free position, which reopens intake on
+      // a full list, and the next waiting header fills it again
       for (int receive = 1; receive <= 2; receive++) begin
         oldest = model.stored[0];
         oldest_id = oldest.data[99:76];
@@ -2378,19 +2378,20 @@ module beluga_stm_tb #(
           fail($sformatf("full list: late match of message id %0d names handle %0d, expected %0d", oldest_id,
                          result_handle(late_result_of[oldest_id]), handle));
         note($sformatf("full list: late match %0d cycles after receive %0d was offered", cycle - start, receive));
+        start = cycle;
+        while (!hdr_ready) begin
+          @(negedge clk);
+          if (cycle - start > 2000) begin
+            fail($sformatf("full list: hdr_ready still low 2000 cycles after late match %0d freed a list position",
+                           receive));
+            finish_run();
+            return;
+          end
+        end
         if (receive == 1) begin
           idle(16);
           check_register("full list STATUS stored headers", ADDRESS_STATUS, {6'd0, 10'(taken - 1), 16'd0},
                          32'h03FF_0000);
-        end
-      end
-      start = cycle;
-      while (!hdr_ready) begin
-        @(negedge clk);
-        if (cycle - start > 2000) begin
-          fail("full list: hdr_ready still low 2000 cycles after two late matches freed list positions");
-          finish_run();
-          return;
         end
       end
 
