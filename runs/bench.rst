@@ -86,3 +86,32 @@ The nine runs pass on the RTL. ``scripts/bench.sh`` took 24.1 s for them on a
 shared machine, and sign-off measured 12.9 s of simulation. Coverage is unchanged
 at 99.6% of lines and 99.0% of branches. The new tests have not yet been run on
 the netlists (sign-off's gatesim check).
+
+Survivors after the capacity mends
+----------------------------------
+
+On the RTL of commit dfc1d59 (``make function``) the draw changed with the
+RTL, and three mutants survive. Each mutant was built into a scratch copy of
+the RTL and all twelve runs passed on it.
+
+* Survivor 10 inverts leaf 403 of the spill allocator's tree (entry 147). That
+  entry is then never allocated, so the SRAM has 255 usable entries. A move
+  needs the read-ahead buffer full or the unread entries gone, and the spill
+  count stops moves at 256, so at most 254 entries of the SRAM are ever in
+  use. The only difference, ``alloc_ready`` low for one cycle at 254, falls in
+  a cycle where ``move_room`` is low in both designs.
+* Survivor 18 is the ``staged_valid`` reset value in ``u_unexp_bank1`` above.
+* Survivor 105 is the ``threshold_request`` mutant above (106 in the earlier
+  draw).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants caught, dfc1d59
+     - result
+   * - all (bar 26 of 30)
+     - 28 of 30 (1 proved equivalent, 1 set aside), survivor 10
+   * - control (bar 14 of 20)
+     - 19 of 20 (1 proved equivalent), survivor 105
+
+No port test can tell these three from the design, so none was added.
