@@ -109,3 +109,6 @@ eco-checks-bad: $(ECO_DIR)/6_final.odb
 	  $(OPENROAD_RUN) scripts/check_eco_metal.tcl > $(ECO_CHECKS)/coupling_bad_check.log 2>&1; then \
 	  echo "check_eco_metal passed an extraction without nets"; exit 1; fi
 	@grep "no net section" $(ECO_CHECKS)/coupling_bad_check.log
+	@if GOOD_DB=$< $(OPENROAD_RUN) tests/cases/eco_clock_wire_lost.tcl > $(ECO_CHECKS)/clock_wire_lost.log 2>&1; then \
+	  echo "the clock-wire hold passed a layout with a clock net without its wire"; exit 1; fi
+	@grep "has lost its wire" $(ECO_CHECKS)/clock_wire_lost.log
