@@ -339,3 +339,47 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 70,694
      - 
      - ``base_repeat.rst``
+   * - floorplan-m53
+     - 1494818, 14 threads
+     - floorplan of the mended RTL at 53%: die 215.1 x 168.5 um, 36,246 um2, over the outline limit
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - 10,277 (scan netlist)
+     - ``floorplan_mends.rst``
+   * - floorplan-m54
+     - dfc1d59, 14 threads
+     - floorplan at 54%: die 213.8 x 166.3 um, 35,566 um2
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - 10,245 (scan netlist)
+     - ``floorplan_mends.rst``
+   * - offset-trial
+     - ec1483f (RTL of release 1.1), 14 threads, empty build folder
+     - base SIGNOFF PASS with the clock pin offset; ECO rounds 1 to 3 (round 3 without keep-outs: 0 data pins over 90 ps, hold +6.04 ps); clean-up stopped twice for memory
+     - +40.1 / +34.7 (round 3)
+     - 0
+     - +1.4 (base FF) / +6.04 (round 3)
+     - none
+     - none (base)
+     - 70,810
+     - 
+     - ``release_r9.rst``
+   * - release-r9
+     - dfc1d59 (mended RTL), 14 threads, empty build folder
+     - base SIGNOFF FAIL: clock insertion 406.2 ps and skew 101.2 ps, 22 data pins over 120 ps, hold -7.7 ps at FF on two scan inputs, record
+     - +17.3
+     - 0
+     - -7.7 (FF)
+     - none
+     - none
+     - 78,214
+     - 12,252
+     - ``release_r9.rst``
