@@ -10,170 +10,161 @@ full scan and clock gating.
 
 ![routed beluga_stm](runs/beluga_stm_route_units.png)
 
-The routed base revision of run release-r8. Legend: window
+The routed base revision of run release-r9 (the mended RTL, not signed off). Legend: window
 blue, spill orange, unexpected list green, the rest of the ordering unit
 purple, intake red, counter brown, TX queue pink, registers olive, port,
 clock and repair buffers grey, macros dark grey.
 
-**Release 1.1 is commit 96f2c5a** (run release-r6, `runs/release_r6.rst`),
+**Release 1.1 is commit 96f2c5a** (run release-r6, `runs/release_r6.rst`)
 and it is still the release: one `make signoff NUM_THREADS=14
 SIGNOFF_FLAGS=--release` in a fresh clone whose build folder began empty
 gave **SIGNOFF PASS** for `beluga_stm` and for `beluga_stm_eco`, every own
 check of both revisions passed, and the views of both were written and
-passed their checks. The table below is that run's.
+passed their checks. Its RTL has the four port defects that the next
+section lists, and its layout was timed with both clock pins at the same
+phase.
 
-Release 1.2 is not made. It is to give the ECO revision room on `clk`
-insertion (at most 2 ps over its base), hold at FF (+5 ps) and data slew
-(81 ps). Two release runs were tried. Release-r7 (commit aa2f64f,
-`runs/release_r7.rst`) was cut off when its machine was shut down during
-the ECO's sign-off; its slew stage had left 93.9 ps, over the 90 ps limit.
-Release-r8 (commit 0a2901e, `runs/release_r8.rst`) gave SIGNOFF PASS for
-the base, and its ECO reached `clk` insertion 1.4 ps over the base and
-hold +6.01 ps after its third round (the round's own extraction), but
-stopped in the clean-up, whose three passes did not clear three markers
-between clock and signal wires and which left four clock nets without
-their wires. Its ECO revision was not signed off.
+The main line mends those defects. Its RTL passes the testbench, coverage
+and mutants (sign-off's function checks in release-r9 and in CI), but its
+first layout, run release-r9 of commit dfc1d59 (`runs/release_r9.rst`), is
+**not signed off**: the base revision gave SIGNOFF FAIL on its clock tree
+(`clk` insertion 406.2 ps and skew 101.2 ps at SS, clock pin slew 97.6 ps
+at TT), 22 data pins over 120 ps (worst 227.4 ps), hold -7.7 ps at FF on
+two scan-input paths, and the record, which still holds release 1.1's
+figures. These misses stand in `signoff/pending`. The picture above is that
+layout. Its ECO revision was built beside the base's sign-off on that
+failing base, and is not signed off either (see Open below).
 
-Release 1.0 (commit 1877945) is withdrawn for its ECO revision: its SIGNOFF
-PASS (run release-r3, `runs/release_1_0.rst`) held only because make found
-every stage already built, and rebuilt from an empty build folder (run
-rebuild-r1, `runs/rebuild_r1.rst`) that ECO revision fails. The ECO is now
-an incremental ECO that keeps every clock wire of the base: the rounds route
-only their own nets, the clock tree's wires are held as FIXED wires of their
-own nets so that the router keeps every rule from them (`runs/eco_r5.rst`),
-and since commit aa2f64f the tracks beside every clock wire on M3 to M7 are
-kept clear while the ECO's nets route, so that the ECO adds almost no
-coupling to the tree (`runs/eco_keepout.rst`). The keep-outs are not
-yet in a release.
+## Changes since release 1.1
+
+The RTL of release 1.1 (freeze at 40a1220) had four defects at the ports,
+each mended at its cause and each with a testbench run that fails on the old
+RTL at WINDOW_DEPTH 24 and 40 and passes on the new one:
+
+| defect | mend | run |
+|---|---|---|
+| with the active set and the unexpected list both full, a receive that would late-match waited for room in the active set forever, and intake stopped for good | a list search starts without room; an activation that misses without room is parked, so a missed header can still take the slow path; the credit count lets one free list position reopen intake (`bstm_order`, both Murphi models) | `test=full_list` |
+| a CNT_VALUE read waited for every operation ahead of it, among them releases held by a full active set, and held the AXI slave | the read no longer waits for earlier operations or for a walk or replay whose releases wait for the active set; at most 13 `clk_axi` cycles unless a walk on another counter is releasing or waits for `tx_ready` (`bstm_counter`) | `test=counter_read` |
+| a hit on a receive in the append FIFO kept its place until it reached the head, so with the spill full the FIFO showed no room | a removed receive frees its place at once; age order is kept by one flop for each pair of places (`bstm_append_fifo`) | `test=append_room` |
+| hits on the youngest of the oldest WINDOW_DEPTH receives, whose refill was in flight, took the slow path (0.44 headers a cycle at depth 24) | the spill reads ahead into four flop entries that the window compares beside its write register (`bstm_spill`, `bstm_window`) | `test=workload` (hits spread over the oldest WINDOW_DEPTH receives) and `test=refill_hits` |
+
+`test=refill_hits` runs by name (`scripts/bench.sh +test=refill_hits`) but
+is not among sign-off's runs, which are at most twelve; the workload run
+covers the same case. `WINDOW_DEPTH=40 scripts/bench.sh` runs the bench at
+depth 40. The ECO revision's sign-off now reads its own locked limits
+(`signoff/beluga_stm_eco.limits.toml`: hold uncertainty 10 ps on every
+clock and mode, data transition 90 ps). The `clk_axi` pin may lead or lag
+`clk` by 30 ps (integration notes, Clocks): the constraints of both modes
+and both revisions add that offset to the uncertainty of every crossing
+(`constraints/clock_offset.sdc`). The mends added 7.7% to the scan
+netlist's cells, so the floorplan sizes the core at 54% utilization in
+place of 53%, which keeps the die inside its outline limits
+(`runs/floorplan_mends.rst`).
 
 ## Targets and results
 
-Both columns come from run release-r6, release 1.1 (commit 96f2c5a, 14
-threads, empty build folder, `runs/release_r6.rst`); `runs/index.rst` has
-the table of runs and a record of each. Verdicts: base **SIGNOFF PASS**,
-ECO revision **SIGNOFF PASS**, every own check of both passed. The base's
-earlier record run is signoff-r3 (`runs/signoff_r3.rst`); runs eco-r3
-(release 1.0), eco-r4, eco-r5 and the release runs are compared in
-`runs/eco_r5.rst` and `runs/release_r6.rst`. The bench figures are
-sign-off's, on the RTL of the freeze (40a1220), which both revisions share.
+The first two result columns come from run release-r6, release 1.1 (commit
+96f2c5a, 14 threads, empty build folder, `runs/release_r6.rst`): base
+**SIGNOFF PASS**, ECO revision **SIGNOFF PASS**, every own check of both
+passed, on the RTL of the freeze (40a1220) with its bench. The last column
+is the base revision of run release-r9 (commit dfc1d59, the mended RTL and
+its bench, 14 threads, empty build folder, `runs/release_r9.rst`), which
+gave **SIGNOFF FAIL**; bold marks its misses. `runs/index.rst` has the
+table of runs and a record of each.
 
-| target | limit | base, release-r6 | ECO revision, release-r6 |
-|---|---|---|---|
-| window hit rate, `bench_window_gbps` | at least 800 Gb/s | 806.5 | 806.5 |
-| coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.0% |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | 71,966 |
-| equivalence, RTL, gate simulation | pass | pass | pass (against the base's synthesized netlist and the unchanged RTL) |
-| setup, extracted, SS | no negative slack | +37.1 ps | +35.7 ps |
-| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +14.5 ps SS, +6.2 ps TT, +2.6 ps FF | +21.0 ps SS, +11.2 ps TT, +4.80 ps FF |
-| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over (worst data 113.6 ps SS); register clock pins 42.9 ps | no pin over (worst data 81.0 ps SS); register clock pins 43.3 ps |
-| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 345.1 ps, 307.1 ps | 349.1 ps, 307.1 ps |
-| skew | 80 ps | clk 57.7 ps SS, 46.9 ps TT, 41.3 ps FF; clk_axi 15.6 ps | clk 59.9 ps SS, 49.0 ps TT, 43.3 ps FF; clk_axi 15.6 ps |
-| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.3 ps FF | 71.9 ps SS, 64.7 ps TT, 62.4 ps FF |
-| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | 59.2% routed |
-| die | 33,900 to 35,700 um2, aspect 1.27 to 1.33 | 34,820 um2, 1.29 | unchanged |
-| SLVT share | at most 28% | 3.0% | 3.3% |
-| hold buffers | under 8% of cell area | 2.56% (3,966 cells, 289.1 um2) | 2.69% (4,211 cells, 307.1 um2) |
-| DRC, LVS, routing | no marker | pass, no marker | pass, no marker |
-| static IR drop | at most 3% | 2.1% | 2.2% |
-| power, TT, test=workload | | 73.5 mW | 73.6 mW |
-| scan flush, 16 chains | every flop once | pass (15,792 flops) | pass (15,792 flops) |
-| touched cells | at most 3% | | 2.01%: 1,272 added, 87 resized, 60 moved (all 60 among the resized), 0 removed |
-| frozen pins, tree, logic, macros | unchanged | | pass (sign-off's frozen check and the own macro check) |
-| clock wires, metal delta | every clock wire kept | | 0 of 2,272 clock nets changed; 1,298 signal nets with other wires, 1,272 new |
+| target | limit | base, release-r6 | ECO revision, release-r6 | base, release-r9 |
+|---|---|---|---|---|
+| window hit rate, `bench_window_gbps` | at least 800 Gb/s | 806.5 (every hit on the oldest receive) | 806.5 | 806.5 (hits spread over the oldest WINDOW_DEPTH) |
+| coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.0% | 99.5%, 99.0% |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | 71,966 | 78,214 |
+| equivalence, RTL, gate simulation | pass | pass | pass (against the base's synthesized netlist and the unchanged RTL) | pass |
+| setup, extracted, SS | no negative slack | +37.1 ps | +35.7 ps | +17.3 ps |
+| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +14.5 ps SS, +6.2 ps TT, +2.6 ps FF | +21.0 ps SS, +11.2 ps TT, +4.80 ps FF | +15.3 ps SS, +1.4 ps TT, **-7.7 ps FF** (two scan-input paths) |
+| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over (worst data 113.6 ps SS); register clock pins 42.9 ps | no pin over (worst data 81.0 ps SS); register clock pins 43.3 ps | **22 data pins over (worst 227.4 ps SS); clock pins up to 97.6 ps at TT (sign-off's 60 ps there)** |
+| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 345.1 ps, 307.1 ps | 349.1 ps, 307.1 ps | **406.2 ps**, 314.8 ps |
+| skew | 80 ps | clk 57.7 ps SS, 46.9 ps TT, 41.3 ps FF; clk_axi 15.6 ps | clk 59.9 ps SS, 49.0 ps TT, 43.3 ps FF; clk_axi 15.6 ps | clk **101.2 ps SS**, **83.8 ps TT**, 77.0 ps FF; clk_axi 16.0 ps |
+| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.3 ps FF | 71.9 ps SS, 64.7 ps TT, 62.4 ps FF | **168.8 ps SS, 165.2 ps TT, 165.7 ps FF** |
+| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | 59.2% routed | **54.5%** at the floorplan (sized at 54%), 60.4% routed |
+| die | 33,900 to 35,700 um2, aspect 1.27 to 1.33 | 34,820 um2, 1.29 | unchanged | 35,566 um2, 1.29 |
+| SLVT share | at most 28% | 3.0% | 3.3% | 2.9% |
+| hold buffers | under 8% of cell area | 2.56% (3,966 cells, 289.1 um2) | 2.69% (4,211 cells, 307.1 um2) | 2.79% (4,691 cells, 342.0 um2) |
+| DRC, LVS, routing | no marker | pass, no marker | pass, no marker | pass, no marker |
+| static IR drop | at most 3% | 2.1% | 2.2% | 1.7% |
+| power, TT, test=workload | | 73.5 mW | 73.6 mW | 74.0 mW |
+| scan flush, 16 chains | every flop once | pass (15,792 flops) | pass (15,792 flops) | pass (16,516 flops) |
+| touched cells | at most 3% | | 2.01%: 1,272 added, 87 resized, 60 moved (all 60 among the resized), 0 removed | |
+| frozen pins, tree, logic, macros | unchanged | | pass (sign-off's frozen check and the own macro check) | |
+| clock wires, metal delta | every clock wire kept | | 0 of 2,272 clock nets changed; 1,298 signal nets with other wires, 1,272 new | |
 
 ## Status
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), design review table
-  (`doc/design_review.rst`) and the Murphi models of the ordering rules (`make model`).
-- RTL of every unit at full size, WINDOW_DEPTH 24, all nine macros behind wrappers.
-  RTL freeze is declared at commit 40a1220.
+  (`doc/design_review.rst`), integration notes (`doc/integration.rst`) and
+  the Murphi models of the ordering rules (`make model`: messages 6,412,168
+  states, pipeline 11,157,712 states, no error, on the main line's rules).
+- The four port defects of release 1.1 (full list, counter read, append
+  FIFO room, refill hits), mended in the RTL with a testbench run each that
+  fails on the old RTL at WINDOW_DEPTH 24 and 40; the workload's figure
+  now comes from hits spread over the oldest WINDOW_DEPTH receives.
+- The documents settle the AXI slave's ordering and latencies (one
+  transaction at a time for reads and writes together, 11 `clk_axi` cycles
+  for an idle CNT_VALUE read, at most 13 with releases waiting for the
+  active set), unmapped writes, STAT_RELEASE, ERROR clears, the way cycles
+  are counted (a window hit gives `res_valid` 5 cycles after its transfer,
+  the readies rise 260 cycles after the core reset) and the reset rule of a
+  counter read left running.
+- The ECO revision's sign-off reads its own locked limits, and the clock pin
+  offset (30 ps either way) is in the constraints of both modes and both
+  revisions. Run offset-trial (`runs/release_r9.rst`) gave SIGNOFF PASS for
+  a base of the old RTL under the offset constraints.
+- The ECO clean-up makes its marker obstructions after its incremental
+  global route, which had ripped up four clock wires in release-r8, and
+  holding the clock wires now stops on a clock net that has lost its wire
+  (shown failing on a bad layout by `make eco-checks-bad`). The last ECO
+  round routes without the clock keep-outs: in run offset-trial it left no
+  data pin over 90 ps and hold at +6.04 ps on its own extraction.
 - Self-checking testbench against the reference model, on the RTL and on both
-  netlists; mutants and coverage in CI.
-- The base revision: SIGNOFF PASS in run signoff-r3, in both modes at SS, TT and
-  FF, with every own check passing (clocks, cell mix and hold buffers, floorplan,
-  scan flush) and no pending item of its own. The clock tree, the scan chains'
-  restitch along it, the post-route repair, clean-up and threshold swap are
-  described in `runs/cts_balance.rst`, `runs/scan_reorder.rst`,
-  `runs/route_repair.rst` and `runs/signoff_r1_r2.rst`.
-- The base revision rebuilt from an empty build folder at 14 threads (runs
-  rebuild-r1, release-r4, release-r5 and release-r6): SIGNOFF PASS and
-  every own check, within 5 ps of signoff-r3.
-- The ECO as an incremental ECO (runs eco-r4, eco-r5 and release-r4 to
-  release-r6, `runs/eco_r4.rst`, `runs/eco_r5.rst`, `runs/release_1_1.rst`,
-  `runs/release_r5.rst`, `runs/release_r6.rst`): the rounds
-  route only their own nets and the nets with a wire end on a pin's M2 bar
-  at a route-grid line, which was the cause of the DRT-1231 stops
-  (`runs/eco_drt1231.rst`, with two site pictures); no stop in any round.
-  The clock tree's wires are held as FIXED wires of their own nets while
-  the router works, so that it keeps every rule from them and never rips
-  one up, and are given back unchanged: the own metal check
-  (`scripts/check_eco_metal.tcl`, patches included) finds 0 of 2,272 clock
-  nets changed, and fails on a layout with one clock wire changed
-  (`make eco-checks-bad`, run eco-r5). Sign-off's `routing` and `drc` find
-  no marker (eco-r4 left 52 at clock wires). The metal delta and sign-off's
-  moved cells are traced (the moved cells are resized cells that
-  legalization moved). The clean-up clears every marker between a clock
-  net and a signal net that the check in a session of its own finds,
-  keeping the rerouted nets out of the markers' boxes (96f2c5a). In
-  release 1.1 the ECO revision gives SIGNOFF PASS and passes every own
-  check.
-- Every stage, the ECO's and the views' included, is redone when the hash
-  of its inputs changes, the thread count among them (pinned at 14); the
-  ECO's loading lines are shared in `flow/lib/eco_edit.tcl`, and one reader
-  serves every use of the router's markers in the clean-up.
-- Release 1.1: one uninterrupted release run (release-r6) signs off both
-  revisions, their own checks and their views.
-- The hand-off views of both revisions, built and checked in runs
-  release-r4, release-r5 and release-r6, and the integration notes
-  (`doc/integration.rst`).
+  netlists; mutants and coverage in CI. Three survivors of the current draw
+  (10, 18, 105) are equivalent at the ports (`runs/bench.rst`).
+- Release 1.1 (96f2c5a, run release-r6): both revisions signed off, their
+  own checks and their views, from an empty build folder. Its ECO is an
+  incremental ECO that keeps every clock wire of the base (`runs/eco_r5.rst`,
+  `runs/release_r6.rst`).
 - Every own check fails on its bad input on the layouts of release 1.1
   and of release-r5 (`make checks-bad`, `eco-checks-bad`, and `views-bad`
   for both revisions; `runs/release_r6.rst`, `runs/release_r5.rst`).
 
 Open:
-- Release 1.2 is not made (see above). Release 1.1's ECO revision stays
-  the hand-off, with `clk` insertion 349.1 ps at SS (4.0 ps over its base,
-  0.9 ps under the specification's 350 ps), hold +4.80 ps at FF and a
-  worst data slew of 81.0 ps.
-- Clock coupling. Since aa2f64f the ECO's nets route with the tracks
-  beside every clock wire on M3 to M7 kept clear (two tracks in aa2f64f,
-  the nearest one since 0a2901e), and the metal check reports the coupling
-  to clock nets that the ECO adds and removes. Trial ko-b (two tracks, a
-  whole ECO on release 1.1's base) read `clk` 345.4 ps over a 345.1 ps
-  base, and release-r8 (one track) 346.0 ps after its third round over a
-  344.6 ps base (`clk_axi` 307.1 over 307.0 ps). No ECO with keep-outs has
-  been signed off yet, and a keep-out that touches a pin's access is
-  dropped (117 to 121 of about 15,500 a route in release-r8).
-- Hold and slew. The leftover-hold pass now takes every endpoint under the
-  rounds' margin (aa2f64f), and a third round repairs on the second
-  round's routed extraction (0a2901e). In release-r7 the second round's
-  route left hold at 3.12 ps and the slew stage 93.9 ps, over the 90 ps
-  limit. In release-r8 the third round's route left hold at +6.01 ps and
-  4 data pins over 90 ps (worst 92.2 ps at `place20364/A`), none of them
-  among the second round's 3; we read this as each route pushing other
-  nets near the limit over it. The ECO did not get to its slew stage. Neither aim has been shown in a signed-off ECO.
-- ECO clean-up. In release-r8 three passes with the rerouted nets kept out
-  of the markers' boxes left three markers between clock and signal wires
-  on M3 (two corner spacings, one end-of-line keep-out), two of them at the
-  places that release-r7's clean-up also left, and the stage then stopped
-  on open nets. The clean-up run again on a copy of that run's round-3
-  layout, listing them, showed four clock nets whose wires the clean-up
-  had removed; the clock-wire hold checks only clock nets that still have
-  a wire, so it did not stop there. A third run showed the step: the
-  incremental global route of the first clearance pass, which, unlike the
-  rounds' and the first marker pass's, starts after the pass has put
-  obstructions over the markers' boxes (`runs/release_r8.rst`). Moving those obstructions
-  after the global route is not yet tried.
-- The base built twice. Mirroring in the clock-tree stage now repeats
-  (dddf836), and from one global-route database the later stages repeat
-  byte for byte, but two builds still differ by 4.2 ps of setup and 0.8 ps
-  of hold at FF, because the repairs in the clock-tree and global-route
-  stages number their new objects differently from run to run, an order
-  that we infer the later stages follow (`runs/base_repeat.rst`).
-- Two mutants survive (18 and 106). Both change nothing at the ports, as
-  `runs/bench.rst` explains, and no test answers them.
+- The mended RTL's layout (release-r9) fails base sign-off, as the
+  release paragraph above says. Our reading of the layout
+  (`runs/release_r9.rst`): the spill's write-staging flops (137 under one
+  gate) and the append FIFO's entries are spread between the spill's
+  macros and the logic that feeds them, so their gated subtrees run long
+  (the staging tree's root drives eight buffers over 60 um with 169 ps of
+  slew) and set the insertion and the skew; the route repair reads 22
+  slew misses after its reroute and does not repair again; and the two
+  scan-input hold paths miss at FF by 7.7 ps. No fix has been run.
+- The ECO revision of the mended RTL is not signed off. Release-r9 built
+  its ECO on the failing base; the ECO keeps the base's clock tree, so it
+  cannot mend the tree's insertion, skew and pin slew, and it was not run
+  to its sign-off before this commit.
+- Utilization: the floorplan is sized at 54%, one point over the
+  requirements' 53%, because the mends added 7.7% of cells and 53% would
+  pass the outline limit (`runs/floorplan_mends.rst`).
+- The record (`runs/signoff.csv`) holds release 1.1's figures until a run of
+  the mended RTL passes and renews it with `SIGNOFF_FLAGS=--record`.
+- Clock coupling, hold and slew of the ECO (the aims of release 1.2:
+  `clk` insertion at most 2 ps over the base, hold at FF at least +5 ps,
+  data slew at most 81 ps) were never shown in a signed-off ECO. Release-r8
+  reached 1.4 ps and +6.01 ps after its third round but stopped in the
+  clean-up (`runs/release_r8.rst`).
+- The base built twice. From one global-route database the later stages
+  repeat byte for byte, but two builds of one commit still differ (4.2 ps
+  of setup between release-r7 and release-r8), because the repairs in the
+  clock-tree and global-route stages number their new objects differently
+  from run to run (`runs/base_repeat.rst`).
 
 ## Building
 
@@ -185,12 +176,12 @@ rumur (Debian package).
 | command | what it does |
 |---|---|
 | `.ci/run` (`make ci`) | the test command: sign-off lock, design, bench, coverage and mutants, the four-state reset check and its bad input, the flow through placement with the floorplan check and the early sign-off run |
-| `make bench` | all testbench runs with Verilator |
+| `make bench` | all testbench runs with Verilator (`WINDOW_DEPTH=40 scripts/bench.sh` at another depth) |
 | `make place` | synthesis, scan, floorplan, power grid and placement into `build/beluga_stm/` |
 | `make finish` | clock tree, routing, fill and the GDS |
-| `make signoff` | the whole flow from a clean build folder, the sign-off run and the project's own checks of the base, then the ECO revision with its own sign-off and checks, then the views of both revisions (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each part runs, and the target fails if any part failed |
+| `make signoff` | the whole flow from a clean build folder; once the base layout is built, the base's sign-off run, own checks and views run beside the ECO revision with its own sign-off, checks and views (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each part runs, and the target fails if any part failed |
 | `make signoff-base` | the base revision alone: flow, sign-off and own checks |
-| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/` (three rounds that reroute only their own nets beside keep-outs along the clock wires and hold the clock tree's wires as FIXED wires, a clean-up of router markers, a threshold swap for slew, finish), and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks, the frozen-macro check and the metal check (`scripts/check_eco_metal.tcl`: signal and clock nets whose wires differ from the base's, failing on any clock net, and the coupling between clock and signal nets added and removed, from both extractions); `make eco-checks-bad` shows the macro and clock-wire checks failing on bad layouts and the metal check failing on an extraction without nets |
+| `make eco`, `make eco-signoff` | the ECO revision on the base's routed database in `build/beluga_stm_eco/` (three rounds that reroute only their own nets and hold the clock tree's wires as FIXED wires, the first two beside keep-outs along the clock wires, a clean-up of router markers, a threshold swap for slew, finish), and its sign-off (`signoff/beluga_stm_eco.toml`) with the own checks, the frozen-macro check and the metal check (`scripts/check_eco_metal.tcl`: signal and clock nets whose wires differ from the base's, failing on any clock net, and the coupling between clock and signal nets added and removed, from both extractions); `make eco-checks-bad` shows the macro and clock-wire checks failing on bad layouts, the metal check failing on an extraction without nets and the clock-wire hold stopping on a clock net without its wire |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of one revision into `build/views/base/` (for the ECO: `VIEW_SOURCE=build/beluga_stm_eco VIEW_OUT=build/views/eco VIEW_CONSTRAINTS=constraints/eco_%.sdc`), each checked against the layout |
 | `make checks-bad` | each own check of the routed layout on a bad input, which it must fail |
 | `make route-units-image` | the routed layout with each unit in its colour (`runs/beluga_stm_route_units.png`) |
