@@ -26,9 +26,17 @@ command on a clone of 5b35822 (19:21 to 19:33, "ci: 3 passed, 0 failed").
      - 18:48 to 19:19
      - **SIGNOFF FAIL**: slack, clocks, electrical and record fail;
        the own clock check fails; cell mix, floorplan and scan flush pass
-   * - ECO rounds, clean-up, sign-off, views
-     - from 18:48, beside the base's sign-off
-     - see the section on the ECO below
+   * - ECO round 1
+     - 18:48 to 19:20, beside the base's sign-off
+     - built; see below
+   * - ECO round 2
+     - 19:20 to 19:43
+     - **stopped by hand** in its detailed route, so that the clean-up of
+       run offset-trial kept the memory; the ECO's clean-up, sign-off and
+       views were not run
+   * - views of the base and their checks
+     - from 19:19
+     - see below
 
 Base revision
 -------------
@@ -96,6 +104,28 @@ Base revision
      - 806.5 Gb/s with every hit on the oldest receive; the spread-hit
        workload gives 374.7 Gb/s on that RTL
      - 806.5 Gb/s with the hits spread over the oldest WINDOW_DEPTH
+
+ECO revision
+------------
+
+Round 1 on the failing base, on its own extraction:
+
+.. code-block:: text
+
+   eco round 1, start: 1391 data pins over the slew or capacitance limit
+   eco round 1: 1576 cells added, 109 resized, 0 moved, 0 removed, 2817 nets to reroute
+   eco round 1: 17091 keep-outs beside the clock wires
+   eco round 1: 2482 clock nets hold their wires
+   eco round 1: detailed route 1130 s, 0 stops on a pin without access point
+   eco round 1, routed: 102 data pins over the slew or capacitance limit
+   worst slack max -5.78
+   worst slack min -2.76
+
+The ECO keeps the base's clock tree, so it cannot mend the tree's
+insertion, skew and pin slew, and its sign-off would fail on them whatever
+the rounds did. Round 1 left setup at -5.8 ps and 102 data pins over 90 ps,
+against +34.4 ps and 12 pins in run offset-trial's first round on the old
+RTL. Round 2 was stopped.
 
 Diagnosis
 ---------

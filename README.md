@@ -32,8 +32,8 @@ first layout, run release-r9 of commit dfc1d59 (`runs/release_r9.rst`), is
 at TT), 22 data pins over 120 ps (worst 227.4 ps), hold -7.7 ps at FF on
 two scan-input paths, and the record, which still holds release 1.1's
 figures. These misses stand in `signoff/pending`. The picture above is that
-layout. Its ECO revision was built beside the base's sign-off on that
-failing base, and is not signed off either (see Open below).
+layout. Its ECO revision was started on that failing base and stopped
+after its first round (see Open below).
 
 ## Changes since release 1.1
 
@@ -146,10 +146,10 @@ Open:
   slew) and set the insertion and the skew; the route repair reads 22
   slew misses after its reroute and does not repair again; and the two
   scan-input hold paths miss at FF by 7.7 ps. No fix has been run.
-- The ECO revision of the mended RTL is not signed off. Release-r9 built
-  its ECO on the failing base; the ECO keeps the base's clock tree, so it
-  cannot mend the tree's insertion, skew and pin slew, and it was not run
-  to its sign-off before this commit.
+- The ECO revision of the mended RTL is not signed off. The ECO keeps the
+  base's clock tree, so on release-r9's base it cannot mend the tree's
+  insertion, skew and pin slew; its first round left setup at -5.8 ps and
+  102 data pins over 90 ps, and it was stopped in its second round.
 - Utilization: the floorplan is sized at 54%, one point over the
   requirements' 53%, because the mends added 7.7% of cells and 53% would
   pass the outline limit (`runs/floorplan_mends.rst`).
