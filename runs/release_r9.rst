@@ -142,6 +142,13 @@ These are readings of the layout and the logs. No fix was run.
   (406.2 ps) and the skew (101.2 ps). The staging flops are spread
   between the spill's macros and the append FIFO and read-ahead logic that
   feeds them, which in release-r8 sat closer together.
+* Both worst nets run about 50 to 60 um from the spill's macros (x near
+  105 um) east to the counter's activation buffer (x near 150 um): the
+  staging tree's root net carries 31.9 fF of wire and 9.6 fF of pins, and
+  net26071 27.9 fF of wire, so their slew at SS comes from the routed
+  resistance of the long span rather than from a detour. The staging flops
+  take the activation data that a receive placed straight into the spill
+  writes, and placement has drawn part of them towards its source.
 * Data slew. The route-repair stage fixed 32 slew violations, rerouted 183
   nets and then read 22 pins over 120 ps on its own extraction
   ("route repair: 22 pins over the slew or capacitance limit"), which the
