@@ -146,9 +146,9 @@ These are readings of the layout and the logs. No fix was run.
   105 um) east to the counter's activation buffer (x near 150 um): the
   staging tree's root net carries 31.9 fF of wire and 9.6 fF of pins, and
   net26071 27.9 fF of wire, so their slew at SS comes from the routed
-  resistance of the long span rather than from a detour. The staging flops
-  take the activation data that a receive placed straight into the spill
-  writes, and placement has drawn part of them towards its source.
+  resistance of the long span rather than from a detour. Placement has
+  drawn part of the staging flops away from their macro towards the logic
+  that feeds them; which fan-in pulls them was not traced.
 * Data slew. The route-repair stage fixed 32 slew violations, rerouted 183
   nets and then read 22 pins over 120 ps on its own extraction
   ("route repair: 22 pins over the slew or capacitance limit"), which the
