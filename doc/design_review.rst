@@ -158,3 +158,97 @@ a header's spill search.
        entries free, because ``hdr_ready`` keeps one more while an activation is
        held.
      - bench ``M2``, pipeline model
+
+The changes that mended the four port defects of release 1.1 (parked
+activations and the credit count, the spill's read-ahead buffer, the append
+FIFO's free places and the counter read's bypass) were reviewed the same
+way, from the requirements and the documents alone. The review found no fault
+in the append FIFO. Its other findings follow. ``C2`` and ``C4`` to ``C7``
+are open: none has been reproduced in the bench or fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the list empty and no room, a released receive A (tag X) is
+       neither parked nor searching, so a header H1 with tag X misses and is
+       stored. If A then never searched, H1 and A would never meet.
+     - high (documents)
+     - The RTL starts a search whenever the list is not empty and the
+       activation is not parked, so A searches once H1 is stored. The
+       specification (Activations) now says so.
+     - not yet a bench case
+   * - C2
+     - Window full, spill and read-ahead buffer empty. A receive A that came
+       through the append FIFO becomes one of the oldest WINDOW_DEPTH when a
+       hit frees a slot, but its refill read is still in flight. A header
+       that matches only A misses, waits for the read and reaches
+       ``res_valid`` 8 or more cycles after its transfer, against the 6 that
+       the window-hit definition promises.
+     - high
+     - Open. Either define a window hit by where the receive is in the
+       header's compare cycle, or let a receive that moves into an empty
+       spill go straight to the buffer.
+     - not reproduced; the ``workload`` and ``refill_hits`` runs keep a
+       spill backlog and do not meet it
+   * - C3
+     - The specification had every counter read wait in transfer order, and
+       behind any walk, against the interface note's 13-cycle bound; the read
+       path was not described.
+     - high (documents)
+     - The specification (Counter unit) now describes the read's path, the
+       walk's registers as its source on the walking counter, and the 11 and
+       13 cycles.
+     - bench ``counter_read``
+   * - C4
+     - A walk on another counter can stop because the activation input is
+       busy with a list search or a search waiting for result entries while
+       ``res_ready`` is low. The interface note's exceptions to the 13-cycle
+       bound do not say whether a read waits for it.
+     - low
+     - Open: name these stops in the interface note or let the read pass
+       them.
+     - none
+   * - C5
+     - The mends add 7.7% of cells. No outline at 53% fits under 35,700 um2
+       (at most about 9,966 um2 of cells against 10,245).
+     - high
+     - The floorplan is sized at 54%, one point over the requirements
+       (Floorplan), listed as open.
+     - run floorplan-m54
+   * - C6
+     - The size table gives the same synthesized cell count (61,303) at
+       WINDOW_DEPTH 24 and 32 although the flops differ by 1,452.
+     - low
+     - Open: synthesize again at 24, 32 and 40.
+     - none
+   * - C7
+     - A buffer place or a window slot freed by a hit in cycle c could be
+       refilled at the end of c, so that the result stage in c + 1 reads the
+       new entry's handle.
+     - low
+     - Open: the documents do not say from which edge a freed place is
+       refilled, or when the winner's handle is captured.
+     - none
+   * - C8
+     - A header stored while an activation is parked can make a new list
+       search and a compaction due in the same cycle.
+     - low (documents)
+     - The compaction starts first and the search waits for it; the
+       specification (Unexpected list) now says so.
+     - none
+   * - C9
+     - A full list of unmatched headers, a full active set and a parked
+       activation that matches none of them wait for ever, which the
+       specification's "until a window hit makes room" hid.
+     - low (documents)
+     - Open as a limit of the rule: the specification (Activations) now says
+       plainly that only a core reset ends that wait.
+     - none
+

@@ -252,7 +252,9 @@ compared again.
 With the unexpected list empty, the receive is placed. It goes to the write
 register if the spill (read-ahead buffer included) and the append FIFO are empty
 and the window has a free slot, and otherwise to the tail of the append FIFO.
-Placement waits until one of the two has room. With the list not empty, the
+Placement waits until one of the two has room. A receive that waits for room
+with the list empty does not count as in progress, as a parked one does not,
+and it searches the list as soon as a header is stored there. With the list not empty, the
 receive first searches it from the oldest entry, two entries a cycle, with or
 without room in the active set, because a late match takes no place there. A hit
 gives a late-match result, removes the header, and the receive is done. On a miss
@@ -275,6 +277,9 @@ The rule has two known weaknesses:
 
 * A parked activation that matches no stored header holds every release behind
   it, including releases that would late-match, until a window hit makes room.
+  With the list full of headers that no active or held receive matches, no
+  header reaches the window and no room comes, and the releases that could
+  late-match wait behind the parked one, so only a core reset ends the wait.
 * Every header stored while an activation is parked starts a new list search.
   Over a full list that takes about 260 cycles (one pair of positions a cycle
   and three read stages), and a header that misses meanwhile waits for it.
@@ -288,7 +293,8 @@ past invalid positions. When the free positions fall below the ``hdr_ready``
 threshold while the live count shows dead positions, the list is compacted in age
 order: live entries are copied towards the head, order kept. Compaction runs
 while no header is in the slow path and no activation searches, and window hits
-continue during it. Compaction starts when the free positions drop below the header FIFO depth
+continue during it. When a compaction and a list search become due in the same
+cycle, the compaction starts first and the search waits for it to end. Compaction starts when the free positions drop below the header FIFO depth
 plus two (10), and moves one pair of positions every two cycles, so a compaction of
 the whole list takes up to about 512 cycles. Starting on the credit threshold, not
 on a full ring, means that intake never stops for good with dead positions in the
@@ -380,10 +386,22 @@ the younger operation in S2 back into a one-entry replay register. During a walk
 the counter's value, head, head threshold, tail and non-empty bit live in
 registers, and updates and appends to that counter act on them, so no post is
 released twice and no link is lost (design review R2). An append during a walk is
-taken once nothing more can be released. An operation on another counter waits
-for the walk to end, when the walk writes the three memories back. The release
+taken once nothing more can be released. An update or command on another counter
+waits for the walk to end, when the walk writes the three memories back. The release
 order is thus the order of crossings. An append whose threshold the value has
 already reached is released at once (R3).
+
+A counter read from the AXI side does not take its place in the transfer
+order. It enters the pipeline ahead of every queued update and command, waiting
+only for the operations already in it, and returns the value that the counter
+holds then. A read of the walking counter is answered from the walk's registers
+at once. A read of another counter enters the pipeline while the walk waits for
+room in the activation input, since a read touches neither the pool nor the
+release buffers. It waits for a walk that is releasing posts or waiting for
+``tx_ready``. With the unit idle the read takes 11 ``clk_axi`` cycles, and the
+longest wait for operations already in the pipeline is 4 ``clk`` cycles (a
+release that reaches S4 one cycle after the read arrives, its walk and the
+write-back), so the read takes at most 13.
 
 An update that would pass ``32'hFFFFFFFF`` saturates and flags SATURATE, so the
 threshold check never sees a wrapped value. ``cmd_ready`` is given only while the
