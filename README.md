@@ -150,6 +150,13 @@ Open:
   base's clock tree, so on release-r9's base it cannot mend the tree's
   insertion, skew and pin slew; its first round left setup at -5.8 ps and
   102 data pins over 90 ps, and it was stopped in its second round.
+- The review of the mends (`doc/design_review.rst`, C1 to C9) leaves five
+  findings open. The serious one, C2: with the window full and the spill
+  empty, a receive that comes through the append FIFO becomes one of the
+  oldest WINDOW_DEPTH while its refill read is in flight, and a header that
+  matches it takes the slow path (8 or more cycles), which no bench run
+  reproduces yet. C9: a full list of unmatched headers, a full active set
+  and a parked activation that matches none of them wait until a core reset.
 - Utilization: the floorplan is sized at 54%, one point over the
   requirements' 53%, because the mends added 7.7% of cells and 53% would
   pass the outline limit (`runs/floorplan_mends.rst`).
