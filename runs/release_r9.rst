@@ -35,8 +35,11 @@ command on a clone of 5b35822 (19:21 to 19:33, "ci: 3 passed, 0 failed").
        run offset-trial kept the memory; the ECO's clean-up, sign-off and
        views were not run
    * - views of the base and their checks
-     - from 19:19
-     - see below
+     - 19:19 to 20:01
+     - written and checked: LEF 796 pins, 213.840 x 166.320 um; Liberty
+       at SS, TT and FF within 0.70, 0.64 and 0.63 ps of flat timing (3.0 ps
+       allowed); make ended with status 2 at 20:01 for the base's sign-off
+       and the stopped ECO
 
 Base revision
 -------------
