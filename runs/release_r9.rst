@@ -149,9 +149,18 @@ These are readings of the layout and the logs. No fix was run.
   105 um) east to the counter's activation buffer (x near 150 um): the
   staging tree's root net carries 31.9 fF of wire and 9.6 fF of pins, and
   net26071 27.9 fF of wire, so their slew at SS comes from the routed
-  resistance of the long span rather than from a detour. Placement has
-  drawn part of the staging flops away from their macro towards the logic
-  that feeds them; which fan-in pulls them was not traced.
+  resistance of the long span rather than from a detour. The write-data
+  staging flops of ``u_spill_hi`` lie at x = 94 to 165 um in release-r9
+  against 72 to 107 um in run offset-trial, while the macro spans x = 110 to
+  127 um with its pins on its west edge: placement has drawn part of them
+  across the macro, towards the logic that feeds them, so their gated tree
+  and their pin nets both cross it. Which fan-in pulls them was not traced.
+
+  .. code-block:: text
+
+     offset-trial: u_order.u_spill.u_spill_hi: 128 flops, x 72..107 (median 105), y 32..77
+     release-r9:   u_order.u_spill.u_spill_hi: 128 flops, x 94..165 (median 108), y 45..89
+
 * Data slew. The route-repair stage fixed 32 slew violations, rerouted 183
   nets and then read 22 pins over 120 ps on its own extraction
   ("route repair: 22 pins over the slew or capacitance limit"), which the
