@@ -49,8 +49,10 @@ RTL at WINDOW_DEPTH 24 and 40 and passes on the new one:
 | hits on the youngest of the oldest WINDOW_DEPTH receives, whose refill was in flight, took the slow path (0.44 headers a cycle at depth 24) | the spill reads ahead into four flop entries that the window compares beside its write register (`bstm_spill`, `bstm_window`) | `test=workload` (hits spread over the oldest WINDOW_DEPTH receives) and `test=refill_hits` |
 
 `test=refill_hits` runs by name (`scripts/bench.sh +test=refill_hits`) but
-is not among sign-off's runs, which are at most twelve; the workload run
-covers the same case. `WINDOW_DEPTH=40 scripts/bench.sh` runs the bench at
+is not among sign-off's runs, which are at most twelve. The workload run
+sends its 256 hits to receives spread over the oldest WINDOW_DEPTH with a
+spill backlog, as `test=refill_hits` does with 200, and it too failed on the
+old RTL (374.7 Gb/s at depth 24). `WINDOW_DEPTH=40 scripts/bench.sh` runs the bench at
 depth 40. The ECO revision's sign-off now reads its own locked limits
 (`signoff/beluga_stm_eco.limits.toml`: hold uncertainty 10 ps on every
 clock and mode, data transition 90 ps). The `clk_axi` pin may lead or lag
