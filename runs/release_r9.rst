@@ -240,4 +240,24 @@ The third round, routed without the clock keep-outs, left no data pin over
 90 ps. The clean-up was then stopped twice by the kernel for memory
 ("Out of memory: Killed process ... openroad.bin ... oom_score_adj:1000"),
 while release-r9's ECO, the test command and probes of release-r9's layout
-shared the machine, and was started again from the round-3 layout at 19:40.
+shared the machine, and was started again from the round-3 layout at 19:40
+(``make eco-signoff``). That run of the clean-up, with its marker
+obstructions now made after the incremental global route, left every net
+routed and every clock net with its wire, so the stop of release-r8 did not
+recur. Its clearance passes did not clear every marker between clock and
+signal wires:
+
+.. code-block:: text
+
+   eco clean: clearance check 1, 10 markers between a clock net and a signal net
+   eco clean: clearance check 2, 7 markers between a clock net and a signal net
+   eco clean: clearance check 3, 7 markers between a clock net and a signal net
+   eco clean: clearance check 4, 7 markers between a clock net and a signal net
+   eco clean: Corner Spacing on M3 between clknet_3_0_0_u_order.u_results.g_entry\[0\].entry_clk and _20361_
+   eco clean: Short on M2 between clknet_4_8__leaf_u_order.u_window.g_slot\[16\].slot_clk and net29535
+   eco clean: 7 markers between a clock net and a signal net are left
+   eco slew: 1 drivers swapped to SLVT, 0 data pins over 81 ps, hold 6.04 ps
+
+The seven are three corner spacings (one of them the one that release-r7
+and release-r8 also left) and four shorts on M2 to M4 between a leaf clock
+wire and a signal net. The slew stage then left no data pin over 81 ps.
