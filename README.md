@@ -124,9 +124,11 @@ Closed:
 - The ECO clean-up makes its marker obstructions after its incremental
   global route, which had ripped up four clock wires in release-r8, and
   holding the clock wires now stops on a clock net that has lost its wire
-  (shown failing on a bad layout by `make eco-checks-bad`). The last ECO
-  round routes without the clock keep-outs: in run offset-trial it left no
-  data pin over 90 ps and hold at +6.04 ps on its own extraction.
+  (shown failing on a bad layout by `make eco-checks-bad`); in run
+  offset-trial the clean-up left every net routed and every clock wire in
+  place. The last ECO round routes without the clock keep-outs: in run
+  offset-trial it left no data pin over 90 ps and hold at +6.04 ps on its
+  own extraction, and the slew stage then left none over 81 ps.
 - Self-checking testbench against the reference model, on the RTL and on both
   netlists; mutants and coverage in CI. Three survivors of the current draw
   (10, 18, 105) are equivalent at the ports (`runs/bench.rst`).
@@ -164,6 +166,9 @@ Open:
   pass the outline limit (`runs/floorplan_mends.rst`).
 - The record (`runs/signoff.csv`) holds release 1.1's figures until a run of
   the mended RTL passes and renews it with `SIGNOFF_FLAGS=--record`.
+- ECO clean-up markers. In run offset-trial three clearance passes left
+  seven markers between clock and signal wires (three corner spacings,
+  four shorts on M2 to M4), as release-r7 and release-r8 left three.
 - Clock coupling, hold and slew of the ECO (the aims of release 1.2:
   `clk` insertion at most 2 ps over the base, hold at FF at least +5 ps,
   data slew at most 81 ps) were never shown in a signed-off ECO. Release-r8
