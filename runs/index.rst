@@ -363,13 +363,13 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - ``floorplan_mends.rst``
    * - offset-trial
      - ec1483f (RTL of release 1.1), 14 threads, empty build folder
-     - base SIGNOFF PASS with the clock pin offset; ECO rounds 1 to 3 (round 3 without keep-outs: 0 data pins over 90 ps, hold +6.04 ps); clean-up stopped twice for memory
-     - +40.1 / +34.7 (round 3)
+     - base SIGNOFF PASS with the clock pin offset; ECO rounds 1 to 3 (round 3 without keep-outs: 0 data pins over 90 ps, hold +6.04 ps); clean-up stopped twice for memory, then every net routed with 7 clock-signal markers left; ECO SIGNOFF FAIL on routing, LVS (those shorts) and record, slack and electrical passed at the ECO limits
+     - +40.1 / +39.5 (ECO)
      - 0
-     - +1.4 (base FF) / +6.04 (round 3)
+     - +1.4 (base FF) / +5.3 (ECO FF)
      - none
-     - none (base)
-     - 70,810
+     - none (base) / 7 clock-signal markers (ECO)
+     - 70,810 / 72,485
      - 
      - ``release_r9.rst``
    * - release-r9

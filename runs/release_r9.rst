@@ -261,3 +261,50 @@ signal wires:
 The seven are three corner spacings (one of them the one that release-r7
 and release-r8 also left) and four shorts on M2 to M4 between a leaf clock
 wire and a signal net. The slew stage then left no data pin over 81 ps.
+
+The ECO's finish and its sign-off with the ECO's own locked limits then ran
+(20:35 to 20:51):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 2 shorts: _13057_ to clknet_4_3__leaf_u_counter.u_act_buffer.tail_clk to net29562, ...
+   FAIL  routing      3 of 8 items passed
+   FAIL  record       21 of 22 items passed
+           fail touched_pct: 2.607, recorded as 2.0157 (within 0.0403)
+   SIGNOFF FAIL beluga_stm_eco (not signed off): 27 passed; failed: routing, lvs, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - offset-trial base
+     - offset-trial ECO
+   * - setup, SS
+     - +40.1 ps
+     - +39.5 ps
+   * - hold, SS / TT / FF
+     - +10.6 / +4.0 / +1.4 ps (5 ps uncertainty)
+     - +22.7 / +12.7 / +5.3 ps (10 ps uncertainty)
+   * - ``clk`` insertion and skew, SS (own check)
+     - 346.6 ps, 58.2 ps
+     - 345.3 ps, 55.7 ps
+   * - coupling between clock and signal nets
+     - 344.4 fF
+     - 351.4 fF (24.5 fF added, 17.4 fF removed)
+   * - cells added, resized, moved; touched
+     -
+     - 1,675, 95, 76; 2.61%
+   * - clock nets with other wires
+     -
+     - 0 of 2,272
+
+With its own limits the ECO met timing and transition at every corner, and
+``clk`` insertion came out 1.3 ps under its base. It fails only where the
+clean-up's last markers stand (the shorts and one corner spacing between a
+leaf clock wire and a signal net) and on the record, which holds release
+1.1's touched share. The base is the RTL of release 1.1, so none of this is
+a release.
+

@@ -168,7 +168,11 @@ Open:
   the mended RTL passes and renews it with `SIGNOFF_FLAGS=--record`.
 - ECO clean-up markers. In run offset-trial three clearance passes left
   seven markers between clock and signal wires (three corner spacings,
-  four shorts on M2 to M4), as release-r7 and release-r8 left three.
+  four shorts on M2 to M4), as release-r7 and release-r8 left three. Its
+  ECO sign-off, with the ECO's own locked limits, then passed slack and
+  electrical (hold +5.3 ps at FF, `clk` insertion 1.3 ps under its base)
+  and failed routing and LVS on those shorts and one corner spacing, and
+  the record on the touched share (2.61%).
 - Clock coupling, hold and slew of the ECO (the aims of release 1.2:
   `clk` insertion at most 2 ps over the base, hold at FF at least +5 ps,
   data slew at most 81 ps) were never shown in a signed-off ECO. Release-r8
