@@ -124,7 +124,9 @@ Closed:
 - The ECO clean-up makes its marker obstructions after its incremental
   global route, which had ripped up four clock wires in release-r8, and
   holding the clock wires now stops on a clock net that has lost its wire
-  (shown failing on a bad layout by `make eco-checks-bad`); in run
+  (`tests/cases/eco_clock_wire_lost.tcl`, part of `make eco-checks-bad`,
+  run by hand on offset-trial's base and ECO layouts: it stops on
+  `clk_pin23747`, and the unchanged base holds all 2,272 clock nets); in run
   offset-trial the clean-up left every net routed and every clock wire in
   place. The last ECO round routes without the clock keep-outs: in run
   offset-trial it left no data pin over 90 ps and hold at +6.04 ps on its
