@@ -164,7 +164,7 @@ activations and the credit count, the spill's read-ahead buffer, the append
 FIFO's free places and the counter read's bypass) were reviewed the same
 way, from the requirements and the documents alone. The review found no fault
 in the append FIFO. Its other findings follow. ``C2`` and ``C4`` to ``C7``
-are open: none has been reproduced in the bench or fixed yet.
+are open and not fixed; ``C2`` is reproduced by a bench run.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,10 @@ are open: none has been reproduced in the bench or fixed yet.
      - Open. Either define a window hit by where the receive is in the
        header's compare cycle, or let a receive that moves into an empty
        spill go straight to the buffer.
-     - not reproduced; the ``workload`` and ``refill_hits`` runs keep a
-       spill backlog and do not meet it
+     - bench ``refill_empty_spill`` (by name, not among sign-off's runs),
+       which fails: a header 7, 8 and 9 cycles after its receive's update
+       gets its result 8, 7 and 7 cycles after its transfer (the bench's
+       count, on which a plain window hit takes 4)
    * - C3
      - The specification had every counter read wait in transfer order, and
        behind any walk, against the interface note's 13-cycle bound; the read

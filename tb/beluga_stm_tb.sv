@@ -1643,6 +1643,49 @@ module beluga_stm_tb #(
     endtask
 
     // Hits on the receives that refill the window, at W + 200 active receives
+    // Window full and spill empty: a receive released into the append FIFO
+    // reaches the window through the spill, and a header for it follows the
+    // hit that makes it one of the oldest WINDOW_DEPTH
+    task automatic run_refill_empty_spill();
+      result_ready_pct = 100;
+      send_ready_pct   = 100;
+      start_block();
+      for (int distance = 4; distance <= 12; distance++) begin
+        logic [63:0] match;
+        logic [10:0] handle;
+        int          ticket;
+        int          first_id;
+        int          probe_id;
+        int          index;
+        int          latency;
+        longint      start;
+        filler_handle.delete();
+        filler_match.delete();
+        add_fillers(WINDOW_SLOTS, 0);
+        settle();
+        match  = unique_match();
+        handle = post_receive(200 + distance, model.value[200 + distance] + 1, match);
+        settle();
+        start    = cycle + 3;
+        ticket   = add(200 + distance, 1, start);
+        first_id = push_header(filler_match[0], 0, start + distance);
+        probe_id = push_header(match, 0, start + distance + 1);
+        expect_hit("refill empty spill", first_id, filler_handle[0]);
+        drop_filler(0);
+        expect_hit("refill empty spill", probe_id, handle);
+        wait_header_result(probe_id, index);
+        latency = int'(result_log[header_result_of[probe_id]].cycle - header_cycle_by_id[probe_id]) - 1;
+        note($sformatf("refill empty spill: header %0d cycles after the update, result latency %0d cycles",
+                       header_cycle_by_id[probe_id] - transfer_cycle[ticket], latency));
+        if (header_cycle_by_id[probe_id] - transfer_cycle[ticket] >= 7 && latency > HIT_LATENCY)
+          fail($sformatf("refill empty spill: a window hit %0d cycles after its receive's update took %0d cycles",
+                         header_cycle_by_id[probe_id] - transfer_cycle[ticket], latency));
+        clear_fillers("refill empty spill");
+      end
+      drain("refill empty spill");
+      final_checks("refill empty spill");
+    endtask
+
     task automatic run_refill_hits();
       real rate;
       int  latency;
@@ -3087,6 +3130,7 @@ module beluga_stm_tb #(
       "counter_read": sequences.run_counter_read();
       "append_room":  sequences.run_append_room();
       "refill_hits":  sequences.run_refill_hits();
+      "refill_empty_spill": sequences.run_refill_empty_spill();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

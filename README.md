@@ -160,8 +160,10 @@ Open:
   findings open. The serious one, C2: with the window full and the spill
   empty, a receive that comes through the append FIFO becomes one of the
   oldest WINDOW_DEPTH while its refill read is in flight, and a header that
-  matches it takes the slow path (8 or more cycles), which no bench run
-  reproduces yet. C9: a full list of unmatched headers, a full active set
+  matches it takes the slow path. `test=refill_empty_spill` (by name, not
+  among sign-off's runs) fails on it: a header 7 to 9 cycles after its
+  receive's update gets its result 7 to 8 cycles after its transfer on the
+  bench's count, against 6. It stays in as a listed miss. C9: a full list of unmatched headers, a full active set
   and a parked activation that matches none of them wait until a core reset.
 - Utilization: the floorplan is sized at 54%, one point over the
   requirements' 53%, because the mends added 7.7% of cells and 53% would
