@@ -301,7 +301,9 @@ The ECO's finish and its sign-off with the ECO's own locked limits then ran
      -
      - 0 of 2,272
 
-With its own limits the ECO met timing and transition at every corner, and
+Every own check of the ECO passed (clocks at each mode and corner, cell mix
+and hold buffers, macros frozen, every clock net keeps its wires, every scan
+chain shifts). With its own limits the ECO met timing and transition at every corner, and
 ``clk`` insertion came out 1.3 ps under its base. It fails only where the
 clean-up's last markers stand (the shorts and one corner spacing between a
 leaf clock wire and a signal net) and on the record, which holds release
