@@ -163,8 +163,8 @@ The changes that mended the four port defects of release 1.1 (parked
 activations and the credit count, the spill's read-ahead buffer, the append
 FIFO's free places and the counter read's bypass) were reviewed the same
 way, from the requirements and the documents alone. The review found no fault
-in the append FIFO. Its other findings follow. ``C2`` and ``C4`` to ``C7``
-are open and not fixed; ``C2`` is reproduced by a bench run.
+in the append FIFO. Its other findings follow. ``C4`` to ``C7`` are open and
+not fixed.
 
 .. list-table::
    :header-rows: 1
@@ -192,13 +192,15 @@ are open and not fixed; ``C2`` is reproduced by a bench run.
        ``res_valid`` 8 or more cycles after its transfer, against the 6 that
        the window-hit definition promises.
      - high
-     - Open. Either define a window hit by where the receive is in the
-       header's compare cycle, or let a receive that moves into an empty
-       spill go straight to the buffer.
+     - Fixed. A move that finds no entry unread in the SRAM, no read in
+       flight and a free buffer place skips the SRAM and is written straight
+       into the buffer, compared from the next cycle. It lands as the
+       youngest spill entry, so the order holds. A move behind a read in
+       flight still goes through the SRAM.
      - bench ``refill_empty_spill`` (by name, not among sign-off's runs),
-       which fails: a header 7, 8 and 9 cycles after its receive's update
-       gets its result 8, 7 and 7 cycles after its transfer (the bench's
-       count, on which a plain window hit takes 4)
+       which passes at WINDOW_DEPTH 24 and 40: a header 6 to 13 cycles
+       after its receive's update gets its result 4 cycles after its
+       transfer (the bench's count)
    * - C3
      - The specification had every counter read wait in transfer order, and
        behind any walk, against the interface note's 13-cycle bound; the read

@@ -164,7 +164,12 @@ be zero, the initiator, an any-initiator bit and the handle (152 bits). A
 read is made whenever the buffer will have a place for it, counting the reads in
 flight and the entry that leaves in that cycle. Four entries cover the three
 stages of an SRAM read and the head, so a burst of hits keeps one refill a cycle.
-The SRAM word of an entry is freed when the entry lands in the buffer, but the
+A move from the append FIFO skips the SRAM when no entry there is unread, no read
+is in flight and the buffer has a free place. The receive is then written
+straight into the buffer and compared from the next cycle, four cycles sooner
+than after a write and a read. Every older spill entry is already in the buffer,
+so it lands as the youngest and the age order holds.
+The SRAM word of an entry read is freed when the entry lands in the buffer, but the
 receive stays in the spill count (STATUS) until it leaves the buffer, for the
 write register or by a hit, and moves from the append FIFO stop at 256. The
 capacity of the active set is therefore unchanged.

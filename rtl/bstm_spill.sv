@@ -99,6 +99,8 @@ module bstm_spill #(
   logic [7:0]   read_address;
   logic [7:0]   read_next;
   logic         landing;
+  logic         move_direct;
+  logic         move_write;
   logic         search_miss_done;
 
   assign refill_read  = refill_request;
@@ -106,6 +108,13 @@ module bstm_spill #(
   assign read_address = searching ? cursor : walk;
   assign read_next    = next_index[read_address];
   assign landing      = stage3_refill;
+
+  // A move into a spill with nothing unread and no read in flight goes straight
+  // to a free buffer place, so the window compares it from the next cycle and
+  // not four cycles later, after a write and a read of the SRAM. Every older
+  // spill entry is then in the buffer, so it lands as the youngest.
+  assign move_direct = move_valid & (unread == 9'd0) & (refill_in_flight == 2'd0) & ~&ahead_valid;
+  assign move_write  = move_valid & ~move_direct;
 
   assign search_miss_done = searching & (remaining == 9'd0) & ~stage1_search & ~stage2_search &
                             ~stage3_search & ~hit_valid;
@@ -118,15 +127,15 @@ module bstm_spill #(
   logic [63:0]  rdata_lo;                  // bits [63:23] spare
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign sram_valid   = refill_read | search_read | move_valid;
-  assign sram_address = move_valid ? alloc_index : read_address;
+  assign sram_valid   = refill_read | search_read | move_write;
+  assign sram_address = move_write ? alloc_index : read_address;
 
   bstm_sram_256x128 u_spill_hi (
     .clk         (clk),
     .rst         (rst_q),
     .test_enable (scan_en),
     .req_valid   (sram_valid),
-    .req_write   (move_valid),
+    .req_write   (move_write),
     .req_addr    (sram_address),
     .req_wdata   (move_entry[127:0]),
     .rdata       (rdata_hi)
@@ -137,7 +146,7 @@ module bstm_spill #(
     .rst         (rst_q),
     .test_enable (scan_en),
     .req_valid   (sram_valid),
-    .req_write   (move_valid),
+    .req_write   (move_write),
     .req_addr    (sram_address),
     .req_wdata   ({41'd0, move_entry[150:128]}),
     .rdata       (rdata_lo)
@@ -159,11 +168,13 @@ module bstm_spill #(
   end
 
   // READ-AHEAD BUFFER
-  // Entries read for a refill wait here, compared by the window, until the
-  // window has a free slot. They stay in the spill count until they leave, but
-  // their SRAM entries are freed on arrival. Places are taken like window slots,
-  // with an age matrix, so that a take frees its place at once.
+  // Entries read for a refill, and moves that go straight here, wait compared
+  // by the window until it has a free slot. They stay in the spill count until
+  // they leave, but the SRAM entries of those read are freed on arrival. Places
+  // are taken like window slots, with an age matrix, so that a take frees its
+  // place at once.
   logic [AHEAD_DEPTH-1:0] land_select;
+  logic [150:0]           land_entry;
   logic [AHEAD_DEPTH-1:0] free_below;
   logic                   ahead_pop;
   logic                   ahead_taken;         // a take other than the popped head, last cycle
@@ -178,8 +189,10 @@ module bstm_spill #(
     for (int k = 1; k < AHEAD_DEPTH; k++) begin
       free_below[k] = free_below[k-1] | ~ahead_valid[k-1];
     end
-    land_select = ~ahead_valid & ~free_below & {AHEAD_DEPTH{landing}};
+    land_select = ~ahead_valid & ~free_below & {AHEAD_DEPTH{landing | move_direct}};
   end
+
+  assign land_entry = landing ? data_q : move_entry;
 
   for (genvar k = 0; k < AHEAD_DEPTH; k++) begin : g_ahead
     logic ahead_clk;
@@ -192,11 +205,11 @@ module bstm_spill #(
     );
 
     always_ff @(posedge ahead_clk) begin
-      ahead_need_one[k]      <= data_q[63:0] & ~data_q[127:64];
-      ahead_need_zero[k]     <= ~data_q[63:0] & ~data_q[127:64];
-      ahead_initiator[k]     <= data_q[139:128];
-      ahead_any_initiator[k] <= &data_q[139:128];
-      ahead_handle[k]        <= data_q[150:140];
+      ahead_need_one[k]      <= land_entry[63:0] & ~land_entry[127:64];
+      ahead_need_zero[k]     <= ~land_entry[63:0] & ~land_entry[127:64];
+      ahead_initiator[k]     <= land_entry[139:128];
+      ahead_any_initiator[k] <= &land_entry[139:128];
+      ahead_handle[k]        <= land_entry[150:140];
     end
 
     assign ahead_head[k] = ahead_valid[k] & ~|(ahead_valid & ahead_older[k]);
@@ -345,9 +358,9 @@ module bstm_spill #(
   logic [7:0] link_address;
   logic [7:0] link_data;
 
-  assign link_write   = move_valid | (hit_valid & ~hit_first);
-  assign link_address = move_valid ? tail : hit_previous;
-  assign link_data    = move_valid ? alloc_index : hit_next;
+  assign link_write   = move_write | (hit_valid & ~hit_first);
+  assign link_address = move_write ? tail : hit_previous;
+  assign link_data    = move_write ? alloc_index : hit_next;
 
   always_ff @(posedge clk) begin
     if (link_write)
@@ -359,7 +372,7 @@ module bstm_spill #(
   // pointer is kept: a search starts at the walk pointer, once no read is in
   // flight.
   always_ff @(posedge clk) begin
-    if (move_valid)
+    if (move_write)
       tail <= alloc_index;
     else if (hit_valid & ~hit_first & (hit_index == tail))
       tail <= hit_previous;
@@ -368,7 +381,7 @@ module bstm_spill #(
   always_ff @(posedge clk) begin
     if (refill_read)
       walk <= read_next;
-    else if (move_valid & (unread == 9'd0))
+    else if (move_write & (unread == 9'd0))
       walk <= alloc_index;
     else if (hit_valid & hit_first)
       walk <= hit_next;
@@ -380,7 +393,7 @@ module bstm_spill #(
       unread <= 9'd0;
     end else begin
       count  <= count + {8'd0, move_valid} - {8'd0, ahead_pop} - {8'd0, ahead_taken} - {8'd0, hit_valid};
-      unread <= unread + {8'd0, move_valid} - {8'd0, refill_read} - {8'd0, hit_valid};
+      unread <= unread + {8'd0, move_write} - {8'd0, refill_read} - {8'd0, hit_valid};
     end
   end
 
@@ -402,7 +415,7 @@ module bstm_spill #(
   logic         alloc_ready;
 
   assign taken      = {255'd0, 1'b1} << alloc_index;
-  assign alloc_step = move_valid | ~alloc_ready;
+  assign alloc_step = move_write | ~alloc_ready;
 
   bstm_first_set #(
     .WIDTH (256)
@@ -429,7 +442,7 @@ module bstm_spill #(
     if (rst_q)
       free_map <= '1;
     else
-      free_map <= (free_map & ~(taken & {256{move_valid}})) | ({255'd0, landing} << stage3_index) |
+      free_map <= (free_map & ~(taken & {256{move_write}})) | ({255'd0, landing} << stage3_index) |
                   ({255'd0, hit_valid} << hit_index);
   end
 

@@ -156,15 +156,13 @@ Open:
   base's clock tree, so on release-r9's base it cannot mend the tree's
   insertion, skew and pin slew; its first round left setup at -5.8 ps and
   102 data pins over 90 ps, and it was stopped in its second round.
-- The review of the mends (`doc/design_review.rst`, C1 to C9) leaves five
-  findings open. The serious one, C2: with the window full and the spill
-  empty, a receive that comes through the append FIFO becomes one of the
-  oldest WINDOW_DEPTH while its refill read is in flight, and a header that
-  matches it takes the slow path. `test=refill_empty_spill` (by name, not
-  among sign-off's runs) fails on it: a header 7 to 9 cycles after its
-  receive's update gets its result 7 to 8 cycles after its transfer on the
-  bench's count, against 6. It stays in as a listed miss. C9: a full list of unmatched headers, a full active set
-  and a parked activation that matches none of them wait until a core reset.
+- The review of the mends (`doc/design_review.rst`, C1 to C9) leaves C4 to
+  C7 open. C9 stays as a limit of the rule: a full list of unmatched headers,
+  a full active set and a parked activation that matches none of them wait
+  until a core reset.
+  C2 is fixed: a receive that moves into a spill with nothing unread and no
+  read in flight goes straight to the read-ahead buffer, and
+  `test=refill_empty_spill` (by name, not among sign-off's runs) passes.
 - Utilization: the floorplan is sized at 54%, one point over the
   requirements' 53%, because the mends added 7.7% of cells and 53% would
   pass the outline limit (`runs/floorplan_mends.rst`).
