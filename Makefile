@@ -55,10 +55,10 @@ $(BUILD)/place.sum: $(BUILD)/floorplan.sum FORCE
 	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/place.tcl $(FLOW)/scan_chains.tcl $(FUNC_SDC) $<
 
 $(BUILD)/cts.sum: $(BUILD)/place.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/cts_mirror.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl $(FUNC_SDC) $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/cts.tcl $(FLOW)/cts_mirror.tcl $(FLOW)/clock.tcl $(FLOW)/scan_reorder.tcl $(FLOW)/port_hold.tcl $(FUNC_SDC) $<
 
 $(BUILD)/route.sum: $(BUILD)/cts.sum FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/route_repair.tcl flow/lib/layout_edit.tcl $(FUNC_SDC) $<
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) $(FLOW)/global_route.tcl $(FLOW)/route.tcl $(FLOW)/route_repair.tcl $(FLOW)/port_hold.tcl flow/lib/layout_edit.tcl $(FUNC_SDC) $<
 
 $(BUILD)/finish.sum: $(BUILD)/route.sum FORCE
 	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(COMMON_INPUTS) flow/lib/layout_edit.tcl $(FLOW)/route_clean.tcl $(FLOW)/route_vt.tcl $(FLOW)/finish.tcl $(FLOW)/stream.sh $(FUNC_SDC) $<
@@ -83,10 +83,20 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.sum $(BUILD)/3_place.odb
 # Global routing writes 5_1_grt.odb and stops there on overflow or on setup
 # slack far from met, before the hours of detailed routing. The repair on
 # the extracted routes keeps its result as 5_3_repair.odb and as 5_route.odb.
+# Its rerouted nets can come out longer than their estimate, so the repair
+# runs again on its own result while the new extraction shows a pin over
+# the slew or capacitance limit, at most REPAIR_PASSES times in all.
+REPAIR_PASSES := 3
 $(BUILD)/5_route.odb: $(BUILD)/route.sum $(BUILD)/4_cts.odb
 	$(OPENROAD_RUN) $(FLOW)/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	$(OPENROAD_RUN) $(FLOW)/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	$(OPENROAD_RUN) $(FLOW)/route_repair.tcl > $(LOGS)/route_repair.log 2>&1 || (tail -20 $(LOGS)/route_repair.log; exit 1)
+	@set -e; for pass in $$(seq 2 $(REPAIR_PASSES)); do \
+	  last=$(LOGS)/route_repair$$([ $$pass -gt 2 ] && echo _$$((pass - 1))).log; \
+	  if grep -q "^route repair: nothing to repair" $$last || grep -q "^route repair: 0 pins over" $$last; then break; fi; \
+	  echo "route repair pass $$pass"; \
+	  REPAIR_SOURCE=5_3_repair $(OPENROAD_RUN) $(FLOW)/route_repair.tcl > $(LOGS)/route_repair_$$pass.log 2>&1 || (tail -20 $(LOGS)/route_repair_$$pass.log; exit 1); \
+	done
 
 # The nets of the repair's router markers routed again (5_4_clean.odb), the
 # threshold swap for setup on the routed layout (5_4_setup.odb), then

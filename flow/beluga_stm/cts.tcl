@@ -10,7 +10,7 @@ file mkdir $reports
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 24
-set clock_cluster_diameter 40
+set clock_cluster_diameter 25
 set clock_tree_options {}
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_pin_buffer BUFx24_ASAP7_75t_SL
@@ -48,6 +48,7 @@ set ::clock_tree_built 1
 read_sdc_strict $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/beluga_stm/port_hold.tcl
 
 # SCAN ORDER
 # The chains are stitched again along the built tree, leaf by leaf, so

@@ -4,6 +4,7 @@ load_stage 4_cts
 set ::clock_tree_built 1
 read_sdc_strict $sdc_func
 set_propagated_clock [all_clocks]
+source flow/beluga_stm/port_hold.tcl
 set_dont_use $layout_dont_use
 set reports $build_dir/reports
 set block [ord::get_db_block]

@@ -6,12 +6,120 @@ set_dont_use [concat $layout_dont_use $place_dont_use]
 set reports $build_dir/reports
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# STAGING REGISTERS
+# Each memory's staging registers drive only its pins, which lie along one
+# edge. Left to the placer, a memory's registers spread past the far side
+# of the macro, which stretched their gated clock and pin nets over 60 um.
+# They are therefore set beside the pin that each drives, held there
+# through global placement, and released for legalization. The placer's
+# fence regions were tried first and diverged (GPL-0307).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set core [$block getCoreArea]
+set staging_fill 0.6
+set staged_cells {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  regsub {\.[^.]*$} [$macro getName] {} wrapper
+  set members {}
+  foreach inst [$block getInsts] {
+    if {$inst ne $macro && [string first "$wrapper." [$inst getName]] == 0} {
+      dict set members [$inst getName] $inst
+    }
+  }
+
+  # Scan flops have only an inverted output, so an inverter may stand
+  # between a staging register and its pin. It goes with the register.
+  set target {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [$box xMin]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set source [[$net getFirstOutput] getInst]
+    if {[dict exists $members [$source getName]]} {
+      dict set target [$source getName] $pin_y
+      continue
+    }
+    foreach input [$source getITerms] {
+      set input_net [$input getNet]
+      if {[$input isInputSignal] && $input_net ne "NULL" && [$input_net getFirstOutput] ne "NULL"} {
+        set register [[$input_net getFirstOutput] getInst]
+        if {[dict exists $members [$register getName]]} {
+          dict set members [$source getName] $source
+          dict set target [$source getName] $pin_y
+          dict set target [$register getName] $pin_y
+        }
+      }
+    }
+  }
+  if {![dict size $target]} {
+    error "place: [$macro getName] has no staging registers on its pins"
+  }
+  set pin_ys [lsort -integer [dict values $target]]
+  set middle [lindex $pin_ys [expr {[llength $pin_ys] / 2}]]
+  set total_width 0
+  set widest 0
+  dict for {name inst} $members {
+    if {![dict exists $target $name]} {
+      dict set target $name $middle
+    }
+    set width [[$inst getMaster] getWidth]
+    incr total_width $width
+    set widest [expr {max($widest, $width)}]
+  }
+  set span_rows [expr {max(1, ([lindex $pin_ys end] - [lindex $pin_ys 0]) / $row_height)}]
+  set strip [expr {max(2 * $widest, int(ceil(double($total_width) / $span_rows / $staging_fill)))}]
+
+  # Rows fill from the macro's halo outward, each cell in the free row
+  # nearest its pin.
+  set macro_box [$macro getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set west [expr {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x}]
+  set edge [expr {$west ? [$macro_box xMin] - $halo : [$macro_box xMax] + $halo}]
+  set used {}
+  foreach entry [lsort -integer -index 1 [lmap {name y} $target {list $name $y}]] {
+    lassign $entry name y
+    set inst [dict get $members $name]
+    set width [[$inst getMaster] getWidth]
+    set home [expr {($y - [$core yMin]) / $row_height}]
+    for {set step 0} {$step < 400} {incr step} {
+      set row [expr {$home + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      set row_y [expr {[$core yMin] + $row * $row_height}]
+      if {$row_y < [$core yMin] || $row_y + $row_height > [$core yMax]} {
+        continue
+      }
+      set filled [expr {[dict exists $used $row] ? [dict get $used $row] : 0}]
+      if {$filled + $width <= $strip} {
+        break
+      }
+    }
+    dict set used $row [expr {$filled + $width}]
+    set x [expr {$west ? $edge - $filled - $width : $edge + $filled}]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lappend staged_cells $inst
+  }
+  puts [format "place: %s, %d staging cells in a strip %.2f um wide by the pins at x %.2f" $wrapper \
+    [dict size $members] [expr {double($strip) / $dbu}] [expr {double($pin_x) / $dbu}]]
+}
+
 # GLOBAL PLACEMENT
 # The scan enable reaches every flop and gets its own tree once the flops
 # are placed, so the placer's timing repairs leave it alone.
 set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets $scan_enable_port]
+foreach inst $staged_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 source flow/beluga_stm/scan_chains.tcl

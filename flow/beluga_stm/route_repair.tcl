@@ -3,6 +3,7 @@ source flow/lib/layout_edit.tcl
 set_thread_count $num_threads
 set reports $build_dir/reports
 set spef $build_dir/5_route.spef
+set source_stage [expr {[info exists ::env(REPAIR_SOURCE)] ? $::env(REPAIR_SOURCE) : "5_2_route"}]
 
 # EXTRACTION
 # Extraction rewrites the wires that it reads, so the routed database is
@@ -10,7 +11,7 @@ set spef $build_dir/5_route.spef
 set extract_script $build_dir/route_repair_extract.tcl
 set script [open $extract_script w]
 puts $script "source flow/beluga_stm/setup.tcl
-load_stage 5_2_route
+load_stage $source_stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef"
@@ -21,7 +22,7 @@ if {![file exists $spef]} {
   error "route repair: extraction wrote no $spef"
 }
 
-load_stage 5_2_route
+load_stage $source_stage
 set ::clock_tree_built 1
 read_sdc_strict $sdc_func
 set_propagated_clock [all_clocks]
@@ -29,6 +30,7 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+source flow/beluga_stm/port_hold.tcl
 if {![grt::have_routes]} {
   error "route repair: the database holds no global route"
 }
