@@ -92,7 +92,8 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum $(BUILD)/4_cts.odb
 	$(OPENROAD_RUN) $(FLOW)/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	$(OPENROAD_RUN) $(FLOW)/route_repair.tcl > $(LOGS)/route_repair.log 2>&1 || (tail -20 $(LOGS)/route_repair.log; exit 1)
 	@set -e; for pass in $$(seq 2 $(REPAIR_PASSES)); do \
-	  last=$(LOGS)/route_repair$$([ $$pass -gt 2 ] && echo _$$((pass - 1))).log; \
+	  last=$(LOGS)/route_repair.log; \
+	  if [ $$pass -gt 2 ]; then last=$(LOGS)/route_repair_$$((pass - 1)).log; fi; \
 	  if grep -q "^route repair: nothing to repair" $$last || grep -q "^route repair: 0 pins over" $$last; then break; fi; \
 	  echo "route repair pass $$pass"; \
 	  REPAIR_SOURCE=5_3_repair $(OPENROAD_RUN) $(FLOW)/route_repair.tcl > $(LOGS)/route_repair_$$pass.log 2>&1 || (tail -20 $(LOGS)/route_repair_$$pass.log; exit 1); \
