@@ -24,7 +24,7 @@ foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
 if {$pin_layer_horizontal ne "M4" || $pin_layer_vertical ne "M5"} {
   fail "pin layers $pin_layer_horizontal/$pin_layer_vertical lie outside the signal layers"
 }
-if {$core_utilization != 0.54 || $core_aspect != 1.3} {
+if {$core_utilization != 0.545 || $core_aspect != 1.3} {
   fail "outline settings: utilization $core_utilization, aspect $core_aspect"
 }
 if {$scan_chains != 16} {
