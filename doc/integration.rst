@@ -29,10 +29,12 @@ with figures within 5 ps of those below.
 The RTL of release 1.1 has four defects at its ports (a full active set and
 unexpected list that stop intake for good, a CNT_VALUE read that can hang the
 AXI slave, append FIFO places held by removed receives, and half rate on hits
-whose refill is in flight). The main line mends them, but its layout (run
-release-r9, 213.8 x 166.3 um) has not passed sign-off, so no figure below
-comes from it. Release 1.1's layout was also timed with both clock pins at
-the same phase, without the offset range that the Clocks section gives.
+whose refill is in flight). The main line mends them. Its base revision,
+212.544 x 166.320 um, gave SIGNOFF PASS in run release-r11 (commit ce55db3),
+with its views written and checked, but no ECO revision of it exists yet,
+so the hand-off stays release 1.1 and the figures below stay its own.
+Release 1.1's layout was also timed with both clock pins at the same phase,
+without the offset range that the Clocks section gives.
 
 Views
 -----

@@ -383,3 +383,36 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 78,214
      - 12,252
      - ``release_r9.rst``
+   * - release-r10
+     - bab2f65 (mended RTL with C2's direct landing, staging strips), 14 threads, empty build folder; finished at d120a46
+     - base SIGNOFF FAIL on the die area alone (35,710 um2 against 35,700); own clock check fails on four tree pins at 84.4 ps; ECO rounds 1 to 3 beside it
+     - +36.2
+     - 0
+     - +2.3 (FF)
+     - none
+     - none
+     - 78,032
+     - 12,255
+     - ``release_r10.rst``
+   * - eco-clear-trial
+     - uncommitted stage on offset-trial's cleaned ECO layout
+     - the clock and signal nets of 282 check markers routed again in a session of their own; the check then read 78,644 markers on 16,129 nets; not committed
+     - 
+     - 
+     - 
+     - 
+     - 78,644 (whole-layout check)
+     - 
+     - 
+     - ``release_r10.rst``
+   * - release-r11
+     - ce55db3 (floorplan at 54.5%), 14 threads, empty build folder
+     - base SIGNOFF PASS (28 passed) and every own check passed; no ECO
+     - +13.8
+     - 0
+     - +2.5 (FF)
+     - none
+     - none
+     - 78,106
+     - 12,255
+     - ``release_r11.rst``

@@ -10,10 +10,12 @@ full scan and clock gating.
 
 ![routed beluga_stm](runs/beluga_stm_route_units.png)
 
-The routed base revision of run release-r9 (the mended RTL, not signed off). Legend: window
+The routed base revision of run release-r11 (the mended RTL, signed off). Legend: window
 blue, spill orange, unexpected list green, the rest of the ordering unit
 purple, intake red, counter brown, TX queue pink, registers olive, port,
-clock and repair buffers grey, macros dark grey.
+clock and repair buffers grey, macros dark grey. The columns of orange,
+red and green cells beside the macros' pin edges are the SRAM wrappers'
+staging registers.
 
 **Release 1.1 is commit 96f2c5a** (run release-r6, `runs/release_r6.rst`)
 and it is still the release: one `make signoff NUM_THREADS=14
@@ -24,16 +26,18 @@ passed their checks. Its RTL has the four port defects that the next
 section lists, and its layout was timed with both clock pins at the same
 phase.
 
-The main line mends those defects. Its RTL passes the testbench, coverage
-and mutants (sign-off's function checks in release-r9 and in CI), but its
-first layout, run release-r9 of commit dfc1d59 (`runs/release_r9.rst`), is
-**not signed off**: the base revision gave SIGNOFF FAIL on its clock tree
-(`clk` insertion 406.2 ps and skew 101.2 ps at SS, clock pin slew 97.6 ps
-at TT), 22 data pins over 120 ps (worst 227.4 ps), hold -7.7 ps at FF on
-two scan-input paths, and the record, which still holds release 1.1's
-figures. These misses stand in `signoff/pending`. The picture above is that
-layout. Its ECO revision was started on that failing base and stopped
-after its first round (see Open below).
+The main line mends those defects. **Its base revision is signed off**:
+run release-r11 of commit ce55db3 (`runs/release_r11.rst`), `make
+signoff-base NUM_THREADS=14 SIGNOFF_FLAGS=--record` in a fresh clone whose
+build folder began empty, gave **SIGNOFF PASS** for `beluga_stm` (28
+passed), and every own check of the base passed. With that record
+committed (cc5dee7), `signoff run signoff/beluga_stm.toml --release` on the
+same layout gave **SIGNOFF PASS** too (29 passed), and `make views` wrote
+the base's views and passed their checks. The picture above is that
+layout. **Its ECO revision is not built or signed off**: no ECO has run on
+release-r11's base, and the ECO's clean-up still leaves markers between
+clock and signal wires (see Open). The figures below come from release-r11
+unless they name another run.
 
 ## Changes since release 1.1
 
@@ -48,8 +52,14 @@ RTL at WINDOW_DEPTH 24 and 40 and passes on the new one:
 | a hit on a receive in the append FIFO kept its place until it reached the head, so with the spill full the FIFO showed no room | a removed receive frees its place at once; age order is kept by one flop for each pair of places (`bstm_append_fifo`) | `test=append_room` |
 | hits on the youngest of the oldest WINDOW_DEPTH receives, whose refill was in flight, took the slow path (0.44 headers a cycle at depth 24) | the spill reads ahead into four flop entries that the window compares beside its write register (`bstm_spill`, `bstm_window`) | `test=workload` (hits spread over the oldest WINDOW_DEPTH receives) and `test=refill_hits` |
 
-`test=refill_hits` runs by name (`scripts/bench.sh +test=refill_hits`) but
-is not among sign-off's runs, which are at most twelve. The workload run
+A review of these mends (`doc/design_review.rst`, C1 to C9) found one more
+latency miss, C2, now mended too: a receive that moves into a spill with
+nothing unread and no read in flight goes straight to the read-ahead
+buffer, so with the window full and the spill empty its header hits within
+the window's 6 cycles (`bstm_spill`, `test=refill_empty_spill`, which
+failed with 7 to 8 cycles before). `test=refill_hits` and
+`test=refill_empty_spill` run by name (`scripts/bench.sh +test=refill_hits`)
+but are not among sign-off's runs, which are at most twelve. The workload run
 sends its 256 hits to receives spread over the oldest WINDOW_DEPTH with a
 spill backlog, as `test=refill_hits` does with 200, and it too failed on the
 old RTL (374.7 Gb/s at depth 24). `WINDOW_DEPTH=40 scripts/bench.sh` runs the bench at
@@ -59,45 +69,55 @@ clock and mode, data transition 90 ps). The `clk_axi` pin may lead or lag
 `clk` by 30 ps (integration notes, Clocks): the constraints of both modes
 and both revisions add that offset to the uncertainty of every crossing
 (`constraints/clock_offset.sdc`). The mends added 7.7% to the scan
-netlist's cells, so the floorplan sizes the core at 54% utilization in
-place of 53%, which keeps the die inside its outline limits
-(`runs/floorplan_mends.rst`).
+netlist's cells and C2's select 0.6% more, so the floorplan sizes the core
+at 54.5% utilization in place of 53%, which keeps the die inside its
+outline limits (`runs/floorplan_mends.rst`, `runs/release_r10.rst`).
+
+The flow changed with the RTL. Each SRAM wrapper's staging registers are
+placed in a strip beside the macro pins that they drive, clock leaf
+clusters are at most 25 um across, hold repair reads every input 12 ps
+early to cover the gap between the flow's two-corner port budgets and
+sign-off's, and the route repair runs again while its own extraction shows
+a pin over a limit (`runs/release_r10.rst`).
 
 ## Targets and results
 
 The first two result columns come from run release-r6, release 1.1 (commit
 96f2c5a, 14 threads, empty build folder, `runs/release_r6.rst`): base
 **SIGNOFF PASS**, ECO revision **SIGNOFF PASS**, every own check of both
-passed, on the RTL of the freeze (40a1220) with its bench. The last column
-is the base revision of run release-r9 (commit dfc1d59, the mended RTL and
-its bench, 14 threads, empty build folder, `runs/release_r9.rst`), which
-gave **SIGNOFF FAIL**; bold marks its misses. `runs/index.rst` has the
-table of runs and a record of each.
+passed, on the RTL of the freeze (40a1220) with its bench. The last two
+columns are base revisions of the mended RTL with its bench, each from an
+empty build folder at 14 threads: run release-r10 (commit bab2f65, the
+flow changes above, floorplan at 54%, `runs/release_r10.rst`) and run
+release-r11 (commit ce55db3, floorplan at 54.5%, `runs/release_r11.rst`).
+Bold marks a miss. `runs/index.rst` has the table of runs and a record of
+each.
 
-| target | limit | base, release-r6 | ECO revision, release-r6 | base, release-r9 |
-|---|---|---|---|---|
-| window hit rate, `bench_window_gbps` | at least 800 Gb/s | 806.5 (every hit on the oldest receive) | 806.5 | 806.5 (hits spread over the oldest WINDOW_DEPTH) |
-| coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.0% | 99.5%, 99.0% |
-| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | 71,966 | 78,214 |
-| equivalence, RTL, gate simulation | pass | pass | pass (against the base's synthesized netlist and the unchanged RTL) | pass |
-| setup, extracted, SS | no negative slack | +37.1 ps | +35.7 ps | +17.3 ps |
-| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +14.5 ps SS, +6.2 ps TT, +2.6 ps FF | +21.0 ps SS, +11.2 ps TT, +4.80 ps FF | +15.3 ps SS, +1.4 ps TT, **-7.7 ps FF** (two scan-input paths) |
-| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over (worst data 113.6 ps SS); register clock pins 42.9 ps | no pin over (worst data 81.0 ps SS); register clock pins 43.3 ps | **22 data pins over (worst 227.4 ps SS); clock pins up to 97.6 ps at TT (sign-off's 60 ps there)** |
-| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 345.1 ps, 307.1 ps | 349.1 ps, 307.1 ps | **406.2 ps**, 314.8 ps |
-| skew | 80 ps | clk 57.7 ps SS, 46.9 ps TT, 41.3 ps FF; clk_axi 15.6 ps | clk 59.9 ps SS, 49.0 ps TT, 43.3 ps FF; clk_axi 15.6 ps | clk **101.2 ps SS**, **83.8 ps TT**, 77.0 ps FF; clk_axi 16.0 ps |
-| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.3 ps FF | 71.9 ps SS, 64.7 ps TT, 62.4 ps FF | **168.8 ps SS, 165.2 ps TT, 165.7 ps FF** |
-| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | 59.2% routed | **54.5%** at the floorplan (sized at 54%), 60.4% routed |
-| die | 33,900 to 35,700 um2, aspect 1.27 to 1.33 | 34,820 um2, 1.29 | unchanged | 35,566 um2, 1.29 |
-| SLVT share | at most 28% | 3.0% | 3.3% | 2.9% |
-| hold buffers | under 8% of cell area | 2.56% (3,966 cells, 289.1 um2) | 2.69% (4,211 cells, 307.1 um2) | 2.79% (4,691 cells, 342.0 um2) |
-| DRC, LVS, routing | no marker | pass, no marker | pass, no marker | pass, no marker |
-| static IR drop | at most 3% | 2.1% | 2.2% | 1.7% |
-| power, TT, test=workload | | 73.5 mW | 73.6 mW | 74.0 mW |
-| scan flush, 16 chains | every flop once | pass (15,792 flops) | pass (15,792 flops) | pass (16,516 flops) |
-| touched cells | at most 3% | | 2.01%: 1,272 added, 87 resized, 60 moved (all 60 among the resized), 0 removed | |
-| frozen pins, tree, logic, macros | unchanged | | pass (sign-off's frozen check and the own macro check) | |
-| clock wires, metal delta | every clock wire kept | | 0 of 2,272 clock nets changed; 1,298 signal nets with other wires, 1,272 new | |
+| target | limit | base, release-r6 | ECO revision, release-r6 | base, release-r10 | base, release-r11 |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | **FAIL** (die area alone) | **PASS** (with `--record`, then with `--release`) |
+| window hit rate, `bench_window_gbps` | at least 800 Gb/s | 806.5 (every hit on the oldest receive) | 806.5 | 806.5 (hits spread over the oldest WINDOW_DEPTH) | 806.5 (as release-r10) |
+| coverage, lines and branches | at least 90% | 99.6%, 99.0% | 99.6%, 99.0% | 99.5%, 99.0% | 99.5%, 99.0% |
+| mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| placed cells | about 50,000 | 70,694 (WINDOW_DEPTH 24) | 71,966 | 78,032 | 78,106 |
+| equivalence, RTL, gate simulation | pass | pass | pass (against the base's synthesized netlist and the unchanged RTL) | pass | pass |
+| setup, extracted, SS | no negative slack | +37.1 ps | +35.7 ps | +36.2 ps | +13.8 ps |
+| hold, extracted | no negative slack (5 ps uncertainty; ECO 10 ps) | +14.5 ps SS, +6.2 ps TT, +2.6 ps FF | +21.0 ps SS, +11.2 ps TT, +4.80 ps FF | +22.2 ps SS, +11.0 ps TT, +2.3 ps FF | +19.3 ps SS, +9.6 ps TT, +2.5 ps FF |
+| max transition | 120 ps data (ECO 90 ps), 80 ps clock | no pin over (worst data 113.6 ps SS); register clock pins 42.9 ps | no pin over (worst data 81.0 ps SS); register clock pins 43.3 ps | no pin over (worst data 111.2 ps SS); register clock pins 46.2 ps TT | no pin over (worst data 112.2 ps SS); register clock pins 40.3 ps TT |
+| insertion delay, SS | 350 ps clk, 420 ps clk_axi | 345.1 ps, 307.1 ps | 349.1 ps, 307.1 ps | 347.0 ps, 315.8 ps | 336.5 ps, 316.6 ps |
+| skew | 80 ps | clk 57.7 ps SS, 46.9 ps TT, 41.3 ps FF; clk_axi 15.6 ps | clk 59.9 ps SS, 49.0 ps TT, 43.3 ps FF; clk_axi 15.6 ps | clk 57.3 ps SS, 48.8 ps TT, 44.6 ps FF; clk_axi 26.8 ps | clk 64.4 ps SS, 54.5 ps TT, 49.8 ps FF; clk_axi 23.6 ps |
+| clock-tree pin slew, every pin | 80 ps | 71.9 ps SS, 64.7 ps TT, 62.3 ps FF | 71.9 ps SS, 64.7 ps TT, 62.4 ps FF | **84.4 ps SS, 80.4 ps TT, 80.7 ps FF** (four pins at SS, at the pool macros' clock buffers) | 66.4 ps SS, 62.7 ps TT, 62.9 ps FF |
+| utilization | 53% at the floorplan | 53.6% at the floorplan, 58.9% routed (no limit) | 59.2% routed | **54.5%** at the floorplan (sized at 54%), 60.1% routed | **55.0%** at the floorplan (sized at 54.5%), 60.8% routed |
+| die | 33,900 to 35,700 um2, aspect 1.27 to 1.33 | 34,820 um2, 1.29 | unchanged | **35,710 um2**, 1.29 | 35,350 um2, 1.28 |
+| SLVT share | at most 28% | 3.0% | 3.3% | 2.8% | 2.9% |
+| hold buffers | under 8% of cell area | 2.56% (3,966 cells, 289.1 um2) | 2.69% (4,211 cells, 307.1 um2) | 3.11% (5,228 cells, 381.1 um2) | +19.3 ps SS, +9.6 ps TT, +2.5 ps FFBUF |
+| DRC, LVS, routing | no marker | pass, no marker | pass, no marker | pass, no marker | pass, no marker |
+| static IR drop | at most 3% | 2.1% | 2.2% | 1.6% | 1.2% |
+| power, TT, test=workload | | 73.5 mW | 73.6 mW | 74.0 mW | 73.8 mW |
+| scan flush, 16 chains | every flop once | pass (15,792 flops) | pass (15,792 flops) | pass (16,516 flops) | pass (16,516 flops) |
+| touched cells | at most 3% | | 2.01%: 1,272 added, 87 resized, 60 moved (all 60 among the resized), 0 removed | | |
+| frozen pins, tree, logic, macros | unchanged | | pass (sign-off's frozen check and the own macro check) | | |
+| clock wires, metal delta | every clock wire kept | | 0 of 2,272 clock nets changed; 1,298 signal nets with other wires, 1,272 new | | |
 
 ## Status
 
@@ -109,7 +129,14 @@ Closed:
 - The four port defects of release 1.1 (full list, counter read, append
   FIFO room, refill hits), mended in the RTL with a testbench run each that
   fails on the old RTL at WINDOW_DEPTH 24 and 40; the workload's figure
-  now comes from hits spread over the oldest WINDOW_DEPTH receives.
+  now comes from hits spread over the oldest WINDOW_DEPTH receives. Review
+  finding C2 (a receive through an empty spill) is mended too, and
+  `test=refill_empty_spill` passes.
+- The mended RTL's base revision: run release-r11 (ce55db3) gave SIGNOFF
+  PASS and passed every own check (`runs/release_r11.rst`). The misses of
+  release-r9 (clock insertion, skew and pin slew, 22 data pins over 120 ps,
+  hold at FF on two scan inputs) are gone since the flow changes of
+  release-r10 (`runs/release_r10.rst`).
 - The documents settle the AXI slave's ordering and latencies (one
   transaction at a time for reads and writes together, 11 `clk_axi` cycles
   for an idle CNT_VALUE read, at most 13 with releases waiting for the
@@ -143,38 +170,34 @@ Closed:
   for both revisions; `runs/release_r6.rst`, `runs/release_r5.rst`).
 
 Open:
-- The mended RTL's layout (release-r9) fails base sign-off, as the
-  release paragraph above says. Our reading of the layout
-  (`runs/release_r9.rst`): the spill's write-staging flops (137 under one
-  gate) and the append FIFO's entries are spread between the spill's
-  macros and the logic that feeds them, so their gated subtrees run long
-  (the staging tree's root drives eight buffers over 60 um with 169 ps of
-  slew) and set the insertion and the skew; the route repair reads 22
-  slew misses after its reroute and does not repair again; and the two
-  scan-input hold paths miss at FF by 7.7 ps. No fix has been run.
-- The ECO revision of the mended RTL is not signed off. The ECO keeps the
-  base's clock tree, so on release-r9's base it cannot mend the tree's
-  insertion, skew and pin slew; its first round left setup at -5.8 ps and
-  102 data pins over 90 ps, and it was stopped in its second round.
+- The ECO revision of the mended RTL. No ECO has run on release-r11's
+  base. On release-r10's base (which failed its die area by 10 um2) the
+  three ECO rounds left setup at +20.8 ps, hold at +6.02 ps and 19 data
+  pins over 90 ps on their own extraction, with 1,953 cells added and 96
+  resized (2.6%); the clean-up then found 14 markers between clock and
+  signal wires at its first check and was stopped by the kernel for memory
+  (`runs/release_r10.rst`).
 - The review of the mends (`doc/design_review.rst`, C1 to C9) leaves C4 to
   C7 open. C9 stays as a limit of the rule: a full list of unmatched headers,
   a full active set and a parked activation that matches none of them wait
   until a core reset.
-  C2 is fixed: a receive that moves into a spill with nothing unread and no
-  read in flight goes straight to the read-ahead buffer, and
-  `test=refill_empty_spill` (by name, not among sign-off's runs) passes.
-- Utilization: the floorplan is sized at 54%, one point over the
-  requirements' 53%, because the mends added 7.7% of cells and 53% would
-  pass the outline limit (`runs/floorplan_mends.rst`).
-- The record (`runs/signoff.csv`) holds release 1.1's figures until a run of
-  the mended RTL passes and renews it with `SIGNOFF_FLAGS=--record`.
+- Utilization: the floorplan is sized at 54.5% (55.0% measured), one and
+  a half points over the requirements' 53%, because the mends added 8.3%
+  of cells and at 53% the die would pass its 35,700 um2 outline limit
+  (`runs/floorplan_mends.rst`, `runs/release_r10.rst`).
+- The record (`runs/signoff.csv`) holds release-r11's base figures and
+  still release 1.1's for the ECO revision.
 - ECO clean-up markers. In run offset-trial three clearance passes left
   seven markers between clock and signal wires (three corner spacings,
   four shorts on M2 to M4), as release-r7 and release-r8 left three. Its
   ECO sign-off, with the ECO's own locked limits, then passed slack and
   electrical (hold +5.3 ps at FF, `clk` insertion 1.3 ps under its base)
   and failed routing and LVS on those shorts and one corner spacing, and
-  the record on the touched share (2.61%).
+  the record on the touched share (2.61%). Routing each marker's clock and
+  signal nets again in a session of their own was tried on offset-trial's
+  layout and broke the wires of nets that it did not touch (78,644 markers
+  after it against 282 before); the cause was not found
+  (`runs/release_r10.rst`).
 - Clock coupling, hold and slew of the ECO (the aims of release 1.2:
   `clk` insertion at most 2 ps over the base, hold at FF at least +5 ps,
   data slew at most 81 ps) were never shown in a signed-off ECO. Release-r8
