@@ -133,10 +133,12 @@ Closed:
   finding C2 (a receive through an empty spill) is mended too, and
   `test=refill_empty_spill` passes.
 - The mended RTL's base revision: run release-r11 (ce55db3) gave SIGNOFF
-  PASS and passed every own check (`runs/release_r11.rst`). The misses of
-  release-r9 (clock insertion, skew and pin slew, 22 data pins over 120 ps,
-  hold at FF on two scan inputs) are gone since the flow changes of
-  release-r10 (`runs/release_r10.rst`).
+  PASS and passed every own check (`runs/release_r11.rst`). The flow
+  changes of release-r10 took away release-r9's misses (clock insertion
+  and skew, register clock pin slew, 22 data pins over 120 ps, hold at FF
+  on two scan inputs); release-r10 still had four clock-tree pins at
+  84.4 ps, over the 80 ps of the own check, which release-r11 did not have
+  (`runs/release_r10.rst`).
 - The documents settle the AXI slave's ordering and latencies (one
   transaction at a time for reads and writes together, 11 `clk_axi` cycles
   for an idle CNT_VALUE read, at most 13 with releases waiting for the
