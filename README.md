@@ -37,7 +37,9 @@ the base's views and passed their checks. The picture above is that
 layout. **Its ECO revision is not built or signed off**: no ECO has run on
 release-r11's base, and the ECO's clean-up still leaves markers between
 clock and signal wires (see Open). The figures below come from release-r11
-unless they name another run.
+unless they name another run. The test command (`.ci/run`) passed on a
+clean clone of e0837d0 ("ci: 3 passed, 0 failed", 824 s); the commits
+after it change only this file.
 
 ## Changes since release 1.1
 
