@@ -24,7 +24,7 @@ foreach {kind layers} [list signal $signal_layers clock $clock_layers] {
 if {$pin_layer_horizontal ne "M4" || $pin_layer_vertical ne "M5"} {
   fail "pin layers $pin_layer_horizontal/$pin_layer_vertical lie outside the signal layers"
 }
-if {$core_utilization != 0.545 || $core_aspect != 1.3} {
+if {$core_utilization != 0.53 || $core_aspect != 1.3} {
   fail "outline settings: utilization $core_utilization, aspect $core_aspect"
 }
 if {$scan_chains != 16} {
@@ -81,8 +81,8 @@ foreach inst [$floorplan_block getInsts] {
 set floorplan_core [$floorplan_block getCoreArea]
 set floorplan_utilization [expr {100.0 * $floorplan_area / ([um [$floorplan_core dx]] * [um [$floorplan_core dy]])}]
 puts [format "floorplan utilization %.1f%% (%.0f um2 of cells, taps and macros)" $floorplan_utilization $floorplan_area]
-if {abs($floorplan_utilization - 100.0 * $core_utilization) > 1.0} {
-  fail [format "floorplan utilization %.1f%% lies outside %.0f%% +/- 1" $floorplan_utilization [expr {100 * $core_utilization}]]
+if {abs($floorplan_utilization - 53.0) > 1.0} {
+  fail [format "floorplan utilization %.1f%% lies outside 53%% +/- 1" $floorplan_utilization]
 }
 
 # MACROS

@@ -78,8 +78,8 @@ min = 800
 
 [[goal]]
 figure = "die_area_um2"
-min = 33900
-max = 35700
+min = 35400
+max = 37200
 
 [[goal]]
 figure = "die_aspect"

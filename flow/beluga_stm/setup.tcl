@@ -41,11 +41,7 @@ set scan_enable_port scan_en
 set scan_synchronizers {u_rst_core.stage1* u_rst_core.stage2* u_rst_axi.stage1* u_rst_axi.stage2*}
 
 # FLOORPLAN
-# 54% in place of the specification's 53%: the window's read-ahead buffer,
-# the append FIFO's free places and the counter's read path added 7.7% to
-# the scan netlist's cells, and at 53% the die (36,246 um2) would pass the
-# outline limit of 35,700 um2.
-set core_utilization 0.545
+set core_utilization 0.53
 set core_aspect 1.3
 set core_margin 2.16
 set site_name asap7sc7p5t
