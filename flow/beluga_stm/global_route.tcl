@@ -30,15 +30,24 @@ report_tns -max >> $reports/grt_wns_before_repair.txt
 report_worst_slack -min >> $reports/grt_wns_before_repair.txt
 
 # REPAIR ON ROUTED PARASITICS
+# Slew repair goes first, so that the setup repair sees its buffers. Run
+# after the setup repair, it put two slew buffers in series on the enable
+# tree of res_data, and the stage went from -8.5 ps of setup to -30.8 ps
+# (run release-r12). The test controls are lifted for the slew repair too,
+# since the resizer passes over the scan-enable tree while case analysis
+# holds it.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
-
-# The test controls are lifted for the slew repair too, since the resizer
-# passes over the scan-enable tree while case analysis holds it.
 foreach {port value} $test_controls {
   unset_case_analysis [get_ports $port]
 }
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+foreach {port value} $test_controls {
+  set_case_analysis $value [get_ports $port]
+}
+repair_timing -setup -repair_tns 100
+foreach {port value} $test_controls {
+  unset_case_analysis [get_ports $port]
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30
 foreach {port value} $test_controls {
   set_case_analysis $value [get_ports $port]
