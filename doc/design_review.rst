@@ -223,9 +223,10 @@ not fixed.
      - The mends add 7.7% of cells. No outline at 53% fits under 35,700 um2
        (at most about 9,966 um2 of cells against 10,245).
      - high
-     - The floorplan is sized at 54%, one point over the requirements
-       (Floorplan), listed as open.
-     - run floorplan-m54
+     - The outline limits are derived again from the mended scan netlist at
+       53% (35,400 to 37,200 um2), and the floorplan is sized at 53%
+       (Floorplan).
+     - run release-r12
    * - C6
      - The size table gives the same synthesized cell count (61,303) at
        WINDOW_DEPTH 24 and 32 although the flops differ by 1,452.

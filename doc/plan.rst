@@ -499,22 +499,18 @@ Floorplan
 ---------
 
 The core is sized from the scan netlist: core area = (standard-cell area +
-8,076 um2 of macros) / 0.54, width to height 1.3 to 1, on the 0.432 um site grid
+8,076 um2 of macros) / 0.53, width to height 1.3 to 1, on the 0.432 um site grid
 in x and the 2.16 um row and M4 pitch in y. At WINDOW_DEPTH 24 the scan netlist
-has 10,245 um2 of cells (run floorplan-m54), so the core is 209.5 x 162.0 um and
-the macros take 24% of it.
+has 10,318 um2 of cells (run release-r12), so the core is 211.2 x 164.2 um and
+the macros take 23% of it. The die, with its 2.16 um margin, is 215.6 x 168.5 um
+(36,319 um2, 1.28 to 1), inside the specification's outline limits of 35,400 to
+37,200 um2.
 
-The requirements name 53% utilization. The window's read-ahead buffer, the
-append FIFO's free places and the counter's read path added 7.7% to the scan
-netlist's cells, and at 53% the die would be 36,246 um2, over the outline limit
-of 35,700 um2, so the core is sized at 54%. The figure is the floorplan's
-utilization, the one that sizes the outline: cells of the scan netlist, taps and
-macros over the core, as the floorplan stage leaves them. The floorplan check
-holds it to 54% within one point. Placement repair, the clock tree and hold
-repair add cells afterwards, so the routed utilization is reported beside it
-without a limit (60.4% in run release-r9). The die that this gives, 213.8 x 166.3
-um (35,566 um2, 1.29 to 1), is held by the specification's outline limits on the
-final layout.
+The 53% is the floorplan's utilization, the one that sizes the outline: cells of
+the scan netlist, taps and macros over the core, as the floorplan stage leaves
+them. The floorplan check holds it to 53% within one point. Placement repair,
+the clock tree and hold repair add cells afterwards, so the routed utilization
+is reported beside it without a limit.
 
 * Fakeram pins are all on the macro's left edge (M4), so each unit's macros face
   each other across a 21.6 um channel: the left one mirrored (MY), the right one

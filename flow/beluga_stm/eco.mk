@@ -20,7 +20,7 @@ eco: $(ECO_DIR)/6_final.gds
 ECO_COMMON := $(COMMON_INPUTS) flow/lib/layout_edit.tcl flow/lib/eco_edit.tcl
 
 $(ECO_DIR)/eco.sum: FORCE
-	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco.tcl \
+	@flow/lib/stage_hash.sh $@ "$(THREADS)" $(ECO_COMMON) $(FLOW)/eco.tcl $(FLOW)/eco_check.tcl \
 	  constraints/eco_func.sdc $(FUNC_SDC) $(BASE_DIR)/6_final.odb $(BASE_DIR)/6_final.spef
 
 $(ECO_DIR)/eco_clean.sum: $(ECO_DIR)/eco.sum FORCE

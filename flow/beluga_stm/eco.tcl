@@ -160,6 +160,14 @@ if {"NULL" in $free_cells || "" in $free_cells} {
 set_placement_padding -instances $free_cells -left 1 -right 1
 detailed_placement
 set_placement_padding -instances $free_cells -left 0 -right 0
+
+# Cells under clock wires
+set clearance [clear_of_clock_wires $block $free]
+puts [format "%s: %d changed cells moved off the clock wires, %d without a place clear of them" \
+  $prefix [llength [dict get $clearance moved]] [llength [dict get $clearance stuck]]]
+foreach name [dict get $clearance stuck] {
+  puts "$prefix: $name stays under a clock wire"
+}
 # Only the cells locked here are freed again; the macros stay LOCKED as in
 # the base.
 foreach name $locked {

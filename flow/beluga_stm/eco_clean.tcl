@@ -76,36 +76,25 @@ proc marker_nets {files block} {
   return [dict keys $nets]
 }
 
-# A marker of one of the given types (all when none is given) between a
-# held clock wire and a signal net that the router could not clear: the
-# clock wire runs over a pin of a cell on that net.
-# Each such cell (not a clock sink, not fixed) moves along its row by the
-# fewest sites, at most six either way, to a place that no other cell
-# takes, and the nets on its pins are routed again. Returns the nets.
-proc shift_from_clock_markers {files block {types {}}} {
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set nets {}
-  # A cell moves once a pass, though both rounds' reports name its marker.
-  set shifted {}
-  foreach marker [read_markers $files $block] {
+# Of the given markers (as read_markers gives them), each between a held
+# clock wire and a signal net that the router could not clear: a cell of
+# that net near the marker (not a clock sink, not fixed) may have its pin
+# under the clock wire. Each such cell moves clear of the clock wires, and
+# the nets on its pins are routed again. Returns the nets.
+proc shift_from_clock_markers {markers block} {
+  set cells {}
+  foreach marker $markers {
     lassign $marker type layer box clocks signals
     lassign $box x1 y1 x2 y2
-    if {[llength $types] && $type ni $types} {
-      continue
-    }
     if {![llength $clocks] || ![llength $signals]} {
       continue
     }
-    set bx1 [expr {$x1 - 300}]
-    set by1 [expr {$y1 - 300}]
-    set bx2 [expr {$x2 + 300}]
-    set by2 [expr {$y2 + 300}]
     foreach net $signals {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set ib [$inst getBBox]
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [$ib xMax] < $bx1 || [$ib xMin] > $bx2
-            || [$ib yMax] < $by1 || [$ib yMin] > $by2} {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [$ib xMax] < $x1 - 300
+            || [$ib xMin] > $x2 + 300 || [$ib yMax] < $y1 - 300 || [$ib yMin] > $y2 + 300} {
           continue
         }
         set sink 0
@@ -114,71 +103,26 @@ proc shift_from_clock_markers {files block {types {}}} {
             set sink 1
           }
         }
-        if {$sink || [dict exists $shifted [$inst getName]]} {
-          continue
+        if {!$sink} {
+          dict set cells [$inst getName] $inst
         }
-        dict set shifted [$inst getName] 1
-        set moved [shift_in_row $block $inst $site]
-        if {$moved eq ""} {
-          puts "eco clean: no free place near [$inst getName] for the marker of [$net getName]"
-          continue
-        }
-        puts "eco clean: [$inst getName] moved by $moved sites off the clock wire of [[lindex $clocks 0] getName]"
-        foreach it [$inst getITerms] {
-          if {[$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "SIGNAL"} {
-            dict set nets [[$it getNet] getName] 1
-          }
-        }
+      }
+    }
+  }
+  set result [clear_of_clock_wires $block [dict values $cells]]
+  foreach name [dict get $result stuck] {
+    puts "eco clean: no place clear of the clock wires near $name"
+  }
+  set nets {}
+  foreach name [dict get $result moved] {
+    puts "eco clean: $name moved off the clock wires"
+    foreach it [[$block findInst $name] getITerms] {
+      if {[$it getNet] ne "NULL" && [[$it getNet] getSigType] eq "SIGNAL"} {
+        dict set nets [[$it getNet] getName] 1
       }
     }
   }
   return [dict keys $nets]
-}
-
-# Moves a cell along its row by the fewest sites (1 to 6, right first) to
-# a place inside the row that no other cell overlaps; returns the signed
-# number of sites, or "" when there is none.
-proc shift_in_row {block inst site} {
-  set bbox [$inst getBBox]
-  lassign [$inst getLocation] x y
-  set row_box ""
-  foreach row [$block getRows] {
-    set rb [$row getBBox]
-    if {[$rb yMin] == [$bbox yMin] && [$rb xMin] <= [$bbox xMin] && [$rb xMax] >= [$bbox xMax]} {
-      set row_box $rb
-    }
-  }
-  if {$row_box eq ""} {
-    return ""
-  }
-  set width [expr {[$bbox xMax] - [$bbox xMin]}]
-  set near {}
-  foreach other [$block getInsts] {
-    set ob [$other getBBox]
-    if {$other ne $inst && [$ob yMax] > [$bbox yMin] && [$ob yMin] < [$bbox yMax]
-        && [$ob xMax] > [$bbox xMin] - 7 * $site && [$ob xMin] < [$bbox xMax] + 7 * $site} {
-      lappend near [list [$ob xMin] [$ob xMax]]
-    }
-  }
-  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    set xl [expr {[$bbox xMin] + $step * $site}]
-    set xh [expr {$xl + $width}]
-    if {$xl < [$row_box xMin] || $xh > [$row_box xMax]} {
-      continue
-    }
-    set free 1
-    foreach span $near {
-      if {[lindex $span 1] > $xl && [lindex $span 0] < $xh} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      $inst setLocation [expr {$x + $step * $site}] $y
-      return $step
-    }
-  }
-  return ""
 }
 
 # REROUTE
@@ -193,7 +137,7 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
   if {![llength $names]} {
     break
   }
-  set names [lsort -unique [concat $names [shift_from_clock_markers $markers $block]]]
+  set names [lsort -unique [concat $names [shift_from_clock_markers [read_markers $markers $block] $block]]]
   puts "$prefix: pass $pass, [llength $names] nets in the markers of $markers"
   global_route -start_incremental
   foreach name $names {
@@ -223,17 +167,36 @@ for {set pass 1} {$pass <= $clean_passes} {incr pass} {
 # signal nets of the markers that the last route left go with them. With
 # the clock wires held as fixed wires of their own nets, the router keeps
 # every rule from them, and the check is the proof of that on the written
-# layout.
+# layout. The check runs on two route-cell sizes, and a marker counts
+# when both report it, since the checker's false markers lie along the
+# edges of its tiles.
 set clearance_passes 3
-# The markers between a clock net and a signal net, each a list: the
-# clock net's name, layer, box, the signal nets' names and type.
-proc clock_signal_markers {file block} {
+set check_gcells {2.43 3.0}
+
+# The markers between a clock net and a signal net that every report
+# names, as read_markers gives them
+proc clock_signal_markers {files block} {
+  set reports {}
+  foreach file $files {
+    set markers {}
+    foreach marker [read_markers [list $file] $block] {
+      lassign $marker type layer box clocks signals
+      if {[llength $clocks] && [llength $signals]} {
+        dict set markers [list $type $layer $box [lsort [lmap net [concat $clocks $signals] {$net getName}]]] $marker
+      }
+    }
+    lappend reports $markers
+  }
   set found {}
-  foreach marker [read_markers [list $file] $block] {
-    lassign $marker type layer box clocks signals
-    if {[llength $clocks] && [llength $signals]} {
-      lappend found [list [[lindex $clocks 0] getName] $layer {*}$box \
-        [lmap net $signals {$net getName}] $type]
+  dict for {key marker} [lindex $reports 0] {
+    set everywhere 1
+    foreach markers [lrange $reports 1 end] {
+      if {![dict exists $markers $key]} {
+        set everywhere 0
+      }
+    }
+    if {$everywhere} {
+      lappend found $marker
     }
   }
   return $found
@@ -253,12 +216,16 @@ proc keep_out {block layer x1 y1 x2 y2} {
 }
 set clearance_left ""
 for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
-  set check $reports/eco_clean_clearance_$pass.rpt
+  set checks {}
   write_db $eco_dir/clean_check.odb
-  exec env CHECK_DB=$eco_dir/clean_check.odb CHECK_REPORT=$check \
-    openroad -no_init -exit flow/beluga_stm/eco_check.tcl > $reports/eco_clean_clearance_$pass.log 2>@1
+  foreach gcell $check_gcells {
+    set check $reports/eco_clean_clearance_${pass}_$gcell.rpt
+    exec env CHECK_DB=$eco_dir/clean_check.odb CHECK_REPORT=$check CHECK_GCELL=$gcell \
+      openroad -no_init -exit flow/beluga_stm/eco_check.tcl > $reports/eco_clean_clearance_${pass}_$gcell.log 2>@1
+    lappend checks $check
+  }
   file delete $eco_dir/clean_check.odb
-  set found [clock_signal_markers $check $block]
+  set found [clock_signal_markers $checks $block]
   # The markers that the last route left between signal nets
   set leftover [marker_nets $markers $block]
   puts "$prefix: clearance check $pass, [llength $found] markers between a clock net and a signal net,\
@@ -272,15 +239,17 @@ for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
     dict set names $name 1
   }
   foreach marker $found {
-    lassign $marker clock layer x1 y1 x2 y2 signals type
-    puts "$prefix: $type on $layer between $clock and [join $signals {, }]"
-    foreach name $signals {
-      dict set names $name 1
+    lassign $marker type layer box clocks signals
+    puts "$prefix: $type on $layer at $box between [[lindex $clocks 0] getName] and [join [lmap net $signals {$net getName}] {, }]"
+    foreach net $signals {
+      dict set names [$net getName] 1
     }
   }
-  # A short means that a held clock wire runs over a pin that the signal
-  # net reaches there; that cell moves off the wire.
-  foreach name [shift_from_clock_markers [list $check] $block {Short {Cut Short}}] {
+  # A held clock wire over a pin of the signal net, or close beside it,
+  # leaves the router no clean access to it (in run release-r10 a marker
+  # box kept out of turned a spacing marker at a pin into a short); that
+  # cell moves off the wire.
+  foreach name [shift_from_clock_markers $found $block] {
     dict set names $name 1
   }
   global_route -start_incremental
@@ -302,11 +271,11 @@ for {set pass 1} {$pass <= $clearance_passes + 1} {incr pass} {
   # global route, since that route rips up the clock wires under them.
   set keepouts {}
   foreach marker $found {
-    lassign $marker clock layer x1 y1 x2 y2 signals type
+    lassign $marker type layer box
     if {$type in {Short {Cut Short}}} {
       continue
     }
-    lappend keepouts [keep_out $block $layer $x1 $y1 $x2 $y2]
+    lappend keepouts [keep_out $block $layer {*}$box]
   }
   set clock_keepouts [check_keepouts $block [clock_keepouts $block $eco_keepout_layers $eco_keepout_tracks] \
     $reports/eco_clean_clearance_${pass}_keepouts]

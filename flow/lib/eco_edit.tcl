@@ -551,3 +551,173 @@ proc check_keepouts {block obstructions work} {
   puts "check_keepouts: $removed of [llength $obstructions] keep-outs removed for the markers in $work.rpt"
   return $left
 }
+
+# CELLS CLEAR OF THE CLOCK WIRES
+# The router picks a pin's access via from the cell's own metal, blind to
+# routed wires, so a cell with a signal pin under a held clock wire on M2
+# gets its via into that wire and a short (run release-r10). Each given
+# cell whose signal pins come within one M2 pitch of a clock shape on M2
+# moves to the nearest place in its own row, or two or four rows up or
+# down (same orientation), within max_sites either way, where its pins are
+# clear of those shapes, with a site free beside each neighbour where
+# there is room for that.
+# Returns the names of the cells moved and of those left for want of a
+# place, as a dict: moved, stuck.
+proc clear_of_clock_wires {block insts {max_sites 40}} {
+  set bin 2000
+  set tech [ord::get_db_tech]
+  set margin [[$tech findLayer M2] getPitch]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+
+  # Clock metal on M2, wires and via ends, by bin
+  set shapes {}
+  foreach net [clock_nets $block] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shape_list $wire] {
+      set boxes {}
+      if {[lindex $shape 0] eq "segment"} {
+        lassign $shape - layer x1 y1 x2 y2
+        lappend boxes [list [$layer getName] $x1 $y1 $x2 $y2]
+      } else {
+        lassign $shape - via x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL"} {
+            lappend boxes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+              [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+          }
+        }
+      }
+      foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        if {$layer ne "M2"} {
+          continue
+        }
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+          for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            dict lappend shapes "$bx $by" [list $x1 $y1 $x2 $y2]
+          }
+        }
+      }
+    }
+  }
+
+  # Rows and the cells in them, by row bottom
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      dict lappend taken $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+
+  # Whether the pins, moved by dx and dy, are clear of the clock metal
+  set clear_at {{dx dy} {
+    upvar 1 pins pins shapes shapes bin bin
+    foreach pin $pins {
+      lassign $pin x1 y1 x2 y2
+      set x1 [expr {$x1 + $dx}]
+      set x2 [expr {$x2 + $dx}]
+      set y1 [expr {$y1 + $dy}]
+      set y2 [expr {$y2 + $dy}]
+      for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+          if {![dict exists $shapes "$bx $by"]} {
+            continue
+          }
+          foreach shape [dict get $shapes "$bx $by"] {
+            lassign $shape sx1 sy1 sx2 sy2
+            if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2} {
+              return 0
+            }
+          }
+        }
+      }
+    }
+    return 1
+  }}
+
+  set moved {}
+  set stuck {}
+  foreach inst $insts {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] in {M1 M2}} {
+          lappend pins [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
+            [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}]]
+        }
+      }
+    }
+    if {[apply $clear_at 0 0]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set left [$box xMin]
+    set row_y [$box yMin]
+    set width [expr {[$box xMax] - $left}]
+    set place ""
+    foreach {pad dy} [concat {*}[lmap pad {1 0} {
+        concat {*}[lmap rows_away {0 2 -2 4 -4} {list $pad [expr {$rows_away * $row_height}]}]}]] {
+      set y [expr {$row_y + $dy}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      set others [lsearch -all -inline -not -exact -index 2 [dict get $taken $y] $name]
+      for {set step 1} {$step <= $max_sites && $place eq ""} {incr step} {
+        foreach dx [list [expr {$step * $site}] [expr {-$step * $site}]] {
+          set xl [expr {$left + $dx}]
+          set xh [expr {$xl + $width}]
+          set inside 0
+          foreach span [dict get $rows $y] {
+            if {[lindex $span 0] <= $xl && [lindex $span 1] >= $xh} {
+              set inside 1
+            }
+          }
+          if {!$inside} {
+            continue
+          }
+          set free 1
+          foreach other $others {
+            if {[lindex $other 1] > $xl - $pad * $site && [lindex $other 0] < $xh + $pad * $site} {
+              set free 0
+              break
+            }
+          }
+          if {$free && [apply $clear_at $dx $dy]} {
+            set place [list $dx $dy]
+            break
+          }
+        }
+      }
+      if {$place ne ""} {
+        break
+      }
+    }
+    if {$place eq ""} {
+      lappend stuck $name
+      continue
+    }
+    lassign $place dx dy
+    dict set taken $row_y [lsearch -all -inline -not -exact -index 2 [dict get $taken $row_y] $name]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    dict lappend taken [expr {$row_y + $dy}] [list [expr {$left + $dx}] [expr {$left + $dx + $width}] $name]
+    lappend moved $name
+  }
+  return [dict create moved $moved stuck $stuck]
+}
