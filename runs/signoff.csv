@@ -4,20 +4,20 @@ beluga_stm,bench_cycles,27456
 beluga_stm,bench_hit_latency_cycles,4
 beluga_stm,bench_release_burst_gbps,806.5
 beluga_stm,bench_window_gbps,806.5
-beluga_stm,cell_area_um2,12255.4
-beluga_stm,core_area_um2,33732.3
-beluga_stm,die_area_um2,35350.3
-beluga_stm,die_aspect,1.27792
+beluga_stm,cell_area_um2,12309.7
+beluga_stm,core_area_um2,34678.5
+beluga_stm,die_area_um2,36318.9
+beluga_stm,die_aspect,1.27949
 beluga_stm,excepted_endpoints,18
 beluga_stm,exceptions,8
-beluga_stm,hold_slack_ns,0.002483
+beluga_stm,hold_slack_ns,0.002067
 beluga_stm,max_delays_ns,1.111
 beluga_stm,period_ns,1.111
-beluga_stm,power_mw,73.8196
-beluga_stm,setup_slack_ns,0.013781
+beluga_stm,power_mw,74.2159
+beluga_stm,setup_slack_ns,0.009733
 beluga_stm,synth_cells,61171
 beluga_stm,timed_endpoints,68202
-beluga_stm,wire_length_um,579318
+beluga_stm,wire_length_um,582838
 beluga_stm_eco,bench_crossing_cycles,4
 beluga_stm_eco,bench_cycles,26986
 beluga_stm_eco,bench_hit_latency_cycles,4
