@@ -19,22 +19,22 @@ beluga_stm,synth_cells,61171
 beluga_stm,timed_endpoints,68202
 beluga_stm,wire_length_um,582838
 beluga_stm_eco,bench_crossing_cycles,4
-beluga_stm_eco,bench_cycles,26986
+beluga_stm_eco,bench_cycles,27456
 beluga_stm_eco,bench_hit_latency_cycles,4
 beluga_stm_eco,bench_release_burst_gbps,806.5
 beluga_stm_eco,bench_window_gbps,806.5
-beluga_stm_eco,cell_area_um2,11409.5
-beluga_stm_eco,core_area_um2,33213.5
-beluga_stm_eco,die_area_um2,34820.3
-beluga_stm_eco,die_aspect,1.29211
+beluga_stm_eco,cell_area_um2,12463.6
+beluga_stm_eco,core_area_um2,34678.5
+beluga_stm_eco,die_area_um2,36318.9
+beluga_stm_eco,die_aspect,1.27949
 beluga_stm_eco,excepted_endpoints,18
 beluga_stm_eco,exceptions,8
-beluga_stm_eco,hold_slack_ns,0.005019
+beluga_stm_eco,hold_slack_ns,0.006003
 beluga_stm_eco,max_delays_ns,1.111
 beluga_stm_eco,period_ns,1.111
-beluga_stm_eco,power_mw,73.5627
-beluga_stm_eco,setup_slack_ns,0.032716
-beluga_stm_eco,synth_cells,55549
-beluga_stm_eco,timed_endpoints,65296
-beluga_stm_eco,touched_pct,2.01573
-beluga_stm_eco,wire_length_um,513434
+beluga_stm_eco,power_mw,74.2279
+beluga_stm_eco,setup_slack_ns,0.005966
+beluga_stm_eco,synth_cells,61171
+beluga_stm_eco,timed_endpoints,68202
+beluga_stm_eco,touched_pct,2.56805
+beluga_stm_eco,wire_length_um,585226
