@@ -1,40 +1,17 @@
 Beluga-STM integration notes
 ============================
 
-Beluga-STM is delivered as one flat hard macro, ``beluga_stm``, 212.112 x 164.160 um
-in ASAP7, with nine SRAM macros inside it. The NIC places two of them, one per port.
-These notes give what chip integration needs to place, connect, time and test the
-block. What the ports and registers do is in the Beluga-STM interface note, and
-the inside of the block is in the Beluga-STM specification.
+Beluga-STM is delivered as one flat hard macro, ``beluga_stm``, 215.568 x 168.480 um
+(36,319 um2) in ASAP7, with nine SRAM macros inside it. The NIC places two of them,
+one per port. These notes give what chip integration needs to place, connect, time
+and test the block. What the ports and registers do is in the Beluga-STM interface
+note, and the inside of the block is in the Beluga-STM specification.
 
-The base revision's figures below come from run signoff-r3 of commit 8b1b26c,
-and the ECO revision's from run eco-r3 on that base (commit 1877945). Both gave
-SIGNOFF PASS (see the run records "Release run signoff-r3" and "ECO run
-eco-r3"). The views of each were built by ``make views`` on that run's build
-folder. A table that names no revision holds for both.
-
-**The ECO revision of release 1.0 is withdrawn.** Rebuilt from an empty build
-folder it fails sign-off (slew at SS and the record's touched share; run
-rebuild-r1). Its figures below stay as the record of run eco-r3 and are not a
-hand-off. The ECO revision is rebuilt as an incremental ECO on the base (section "ECO
-revision, incremental flow" below). Release 1.1 (commit 96f2c5a, run
-release-r6) signs off both revisions, their own checks and their views in
-one ``make signoff`` from an empty build folder; that section gives its
-figures of both revisions, which stay the hand-off. The ECO flow has
-changed since (keep-outs beside the clock wires, a third round), but no
-release run of it has signed off the ECO revision yet. The base revision rebuilt from an empty build
-folder (runs rebuild-r1 and release-r4 to release-r6) gave SIGNOFF PASS
-with figures within 5 ps of those below.
-
-The RTL of release 1.1 has four defects at its ports (a full active set and
-unexpected list that stop intake for good, a CNT_VALUE read that can hang the
-AXI slave, append FIFO places held by removed receives, and half rate on hits
-whose refill is in flight). The main line mends them. Its base revision,
-212.544 x 166.320 um, gave SIGNOFF PASS in run release-r11 (commit ce55db3),
-with its views written and checked, but no ECO revision of it exists yet,
-so the hand-off stays release 1.1 and the figures below stay its own.
-Release 1.1's layout was also timed with both clock pins at the same phase,
-without the offset range that the Clocks section gives.
+Every measured figure below comes from run release-r12 (release 1.2, commit
+171a6c1), which built the block from an empty build folder, with the core sized at
+53% utilization. The base revision gave SIGNOFF PASS, and so did the ECO revision,
+made on that base. The views of each revision were built by ``make views`` on the
+run's build folder of that revision. A table that names no revision holds for both.
 
 Views
 -----
@@ -93,10 +70,10 @@ revision's SDC carries its own limits.
 
 The platform has one set of extraction rules, and its single model serves every
 corner. The three SPEF files are therefore the same extraction of the routed
-layout, copied under each corner's name. In the earlier run signoff-d24 the flow's
-extraction was identical, apart from its date line, to the one that sign-off made
-for SS, TT and FF, and sign-off's three files were identical to one another. That
-comparison has not been repeated on the final runs.
+layout, copied under each corner's name. For the base revision of run release-r12
+the flow's extraction is identical, apart from its date line, to the one that
+sign-off made for SS, TT and FF, and sign-off's three files are identical to one
+another. That comparison was not made for the ECO revision.
 
 Timing model
 ~~~~~~~~~~~~
@@ -118,10 +95,10 @@ Each model holds:
 * the clock tree's shortest and longest path from each clock pin to the
   registers (``min_clock_tree_path``, ``max_clock_tree_path``).
 
-The model keeps one clock to output, the longest. The layout's shortest clock to
-output lies up to 5.6% below it at SS, 5.1% at TT and 4.7% at FF in the base
-revision's views, and 5.5%, 5.0% and 4.6% in the ECO revision's. The top must therefore derate the block's arcs early by 6% beyond
-its own OCV when it times hold, for example with
+The model keeps one clock to output, the longest. The view check lets the
+layout's shortest clock to output lie at most 6% below it, and Check results
+gives the measured figure of each corner and revision. The top must therefore derate the block's arcs early
+by 6% beyond its own OCV when it times hold, for example with
 ``set_timing_derate -early -cell_delay 0.89`` on the block's instance, because an
 instance's derate replaces the design's and 0.95 x 0.94 is about 0.89.
 
@@ -155,8 +132,8 @@ and on M5 on the north and south edges. Each bus is spread evenly and in bit ord
 between its first and last bit. The position is along the edge from the die's
 lower left corner (y on the west and east edges, x on the north and south edges).
 Both tables were generated by ``scripts/pin_table.tcl`` from the routed database
-of run signoff-r3 (``make views`` writes them as ``pin_table.rst``), and the ECO
-keeps every pin. The second
+of the base revision of run release-r12 (``make views`` writes them as
+``pin_table.rst``), and the ECO revision keeps every pin and strap. The second
 gives the supply straps by the position of their centres, x for the vertical M9
 straps and y for the horizontal M8 ones.
 
@@ -175,281 +152,281 @@ straps and y for the horizontal M8 ones.
      - input
      - 128
      - M4
-     - 64.188
-     - 157.212
+     - 65.916
+     - 161.388
    * - west
      - ``hdr_ready``
      - output
      - 1
      - M4
-     - 63.468
-     - 63.468
+     - 65.148
+     - 65.148
    * - west
      - ``hdr_valid``
      - input
      - 1
      - M4
-     - 62.748
-     - 62.748
+     - 64.380
+     - 64.380
    * - west
      - ``res_data[63:0]``
      - output
      - 64
      - M4
-     - 8.412
-     - 55.452
+     - 8.652
+     - 56.892
    * - west
      - ``res_ready``
      - input
      - 1
      - M4
-     - 7.692
-     - 7.692
+     - 7.884
+     - 7.884
    * - west
      - ``res_valid``
      - output
      - 1
      - M4
-     - 6.924
-     - 6.924
+     - 7.116
+     - 7.116
    * - north
      - ``cmd_data[255:0]``
      - input
      - 256
      - M5
-     - 5.868
-     - 169.356
+     - 5.964
+     - 172.140
    * - north
      - ``cmd_ready``
      - output
      - 1
      - M5
-     - 5.196
-     - 5.196
+     - 5.292
+     - 5.292
    * - north
      - ``cmd_valid``
      - input
      - 1
      - M5
-     - 4.572
-     - 4.572
+     - 4.620
+     - 4.620
    * - north
      - ``cnt_data[63:0]``
      - input
      - 64
      - M5
-     - 173.196
-     - 207.612
+     - 175.980
+     - 210.972
    * - north
      - ``cnt_ready``
      - output
      - 1
      - M5
-     - 172.620
-     - 172.620
+     - 175.452
+     - 175.452
    * - north
      - ``cnt_valid``
      - input
      - 1
      - M5
-     - 172.092
-     - 172.092
+     - 174.876
+     - 174.876
    * - east
      - ``tx_data[127:0]``
      - output
      - 128
      - M4
-     - 34.716
-     - 130.956
+     - 35.628
+     - 134.412
    * - east
      - ``tx_ready``
      - input
      - 1
      - M4
-     - 33.948
-     - 33.948
+     - 34.860
+     - 34.860
    * - east
      - ``tx_valid``
      - output
      - 1
      - M4
-     - 33.228
-     - 33.228
+     - 34.092
+     - 34.092
    * - south
      - ``axi_rst_n``
      - input
      - 1
      - M5
-     - 127.068
-     - 127.068
+     - 129.180
+     - 129.180
    * - south
      - ``clk``
      - input
      - 1
      - M5
-     - 86.412
-     - 86.412
+     - 87.420
+     - 87.420
    * - south
      - ``clk_axi``
      - input
      - 1
      - M5
-     - 133.548
-     - 133.548
+     - 135.708
+     - 135.708
    * - south
      - ``rst_n``
      - input
      - 1
      - M5
-     - 113.292
-     - 113.292
+     - 115.164
+     - 115.164
    * - south
      - ``s_axi_araddr[11:0]``
      - input
      - 12
      - M5
-     - 173.196
-     - 180.924
+     - 176.028
+     - 183.852
    * - south
      - ``s_axi_arready``
      - output
      - 1
      - M5
-     - 181.596
-     - 181.596
+     - 184.572
+     - 184.572
    * - south
      - ``s_axi_arvalid``
      - input
      - 1
      - M5
-     - 182.316
-     - 182.316
+     - 185.292
+     - 185.292
    * - south
      - ``s_axi_awaddr[11:0]``
      - input
      - 12
      - M5
-     - 133.980
-     - 141.708
+     - 136.140
+     - 144.012
    * - south
      - ``s_axi_awready``
      - output
      - 1
      - M5
-     - 142.380
-     - 142.380
+     - 144.684
+     - 144.684
    * - south
      - ``s_axi_awvalid``
      - input
      - 1
      - M5
-     - 143.100
-     - 143.100
+     - 145.404
+     - 145.404
    * - south
      - ``s_axi_bready``
      - input
      - 1
      - M5
-     - 170.412
-     - 170.412
+     - 173.196
+     - 173.196
    * - south
      - ``s_axi_bresp[1:0]``
      - output
      - 2
      - M5
-     - 171.084
-     - 171.804
+     - 173.868
+     - 174.588
    * - south
      - ``s_axi_bvalid``
      - output
      - 1
      - M5
-     - 172.524
-     - 172.524
+     - 175.308
+     - 175.308
    * - south
      - ``s_axi_rdata[31:0]``
      - output
      - 32
      - M5
-     - 182.988
-     - 204.732
+     - 186.012
+     - 208.044
    * - south
      - ``s_axi_rready``
      - input
      - 1
      - M5
-     - 205.404
-     - 205.404
+     - 208.764
+     - 208.764
    * - south
      - ``s_axi_rresp[1:0]``
      - output
      - 2
      - M5
-     - 206.124
-     - 206.796
+     - 209.484
+     - 210.204
    * - south
      - ``s_axi_rvalid``
      - output
      - 1
      - M5
-     - 207.516
-     - 207.516
+     - 210.924
+     - 210.924
    * - south
      - ``s_axi_wdata[31:0]``
      - input
      - 32
      - M5
-     - 143.772
-     - 165.516
+     - 146.124
+     - 168.204
    * - south
      - ``s_axi_wready``
      - output
      - 1
      - M5
-     - 166.188
-     - 166.188
+     - 168.924
+     - 168.924
    * - south
      - ``s_axi_wstrb[3:0]``
      - input
      - 4
      - M5
-     - 166.908
-     - 169.020
+     - 169.596
+     - 171.756
    * - south
      - ``s_axi_wvalid``
      - input
      - 1
      - M5
-     - 169.692
-     - 169.692
+     - 172.476
+     - 172.476
    * - south
      - ``scan_en``
      - input
      - 1
      - M5
-     - 108.684
-     - 108.684
+     - 110.460
+     - 110.460
    * - south
      - ``scan_in[15:0]``
      - input
      - 16
      - M5
-     - 5.724
-     - 93.180
+     - 5.772
+     - 94.716
    * - south
      - ``scan_out[15:0]``
      - output
      - 16
      - M5
-     - 8.604
-     - 96.108
+     - 8.748
+     - 97.692
    * - south
      - ``test_mode``
      - input
      - 1
      - M5
-     - 104.124
-     - 104.124
+     - 105.804
+     - 105.804
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +445,10 @@ straps and y for the horizontal M8 ones.
      - 200.880
    * - VSS
      - M8
-     - 15
+     - 16
      - 1.600
      - 4.320
-     - 155.520
+     - 166.320
    * - VDD
      - M9
      - 10
@@ -513,50 +490,73 @@ of the tree behind each pin.
      - ECO: model, shortest to longest (ps)
    * - ``clk``
      - SS
-     - 294.5
-     - 258.9 to 320.2
-     - 297.8
-     - 262.7 to 325.7
+     - 286.5
+     - 247.5 to 308.5
+     - 286.0
+     - 247.3 to 307.6
    * - ``clk``
      - TT
-     - 231.5
-     - 205.0 to 254.5
-     - 234.6
-     - 208.4 to 259.1
+     - 226.2
+     - 199.1 to 246.8
+     - 225.8
+     - 198.9 to 246.2
    * - ``clk``
      - FF
-     - 197.6
-     - 175.3 to 218.5
-     - 200.4
-     - 178.6 to 222.7
+     - 193.8
+     - 172.6 to 213.4
+     - 193.5
+     - 172.4 to 212.9
    * - ``clk_axi``
      - SS
-     - 281.3
-     - 264.6 to 285.3
-     - 281.3
-     - 264.6 to 285.4
+     - 268.3
+     - 251.5 to 270.5
+     - 268.2
+     - 251.5 to 270.5
    * - ``clk_axi``
      - TT
-     - 212.5
-     - 201.2 to 219.0
-     - 212.5
-     - 201.2 to 219.0
+     - 202.9
+     - 190.8 to 207.7
+     - 202.9
+     - 190.8 to 207.7
    * - ``clk_axi``
      - FF
-     - 173.6
-     - 164.1 to 181.3
-     - 173.6
-     - 164.1 to 181.3
+     - 166.1
+     - 155.5 to 172.1
+     - 166.1
+     - 155.5 to 172.1
 
-The mean arrival is sign-off's figure in runs signoff-r3 and eco-r3, with the 5%
-derate and the BUFx4 driver of the functional constraints. The range is the
-rising edge in each revision's models, without derate or driver. The
-specification limits insertion to 350 ps on ``clk`` and 420 ps on ``clk_axi``;
-the largest insertion at SS (own clock check) is 343.8 ps in the base and 349.3
-ps in the ECO revision. The ECO keeps the tree's cells, but the router changed
-the wires of some of its nets, and its ``clk`` arrivals are 3 to 5 ps later
-(see the ECO run record), so the RX parser and TX engine balance to the figures
-of the revision that they are built with.
+The mean arrival is sign-off's clock arrival of each revision in run release-r12,
+with the 5% derate and the BUFx4 driver of the functional constraints. The range
+is the rising edge in each revision's models, without derate or driver.
+
+The specification limits insertion to 350 ps on ``clk`` and 420 ps on
+``clk_axi``, and skew to 80 ps. The project's clock check
+(``scripts/check_clocks.tcl``) measures both on the routed layout with its
+extraction at every corner. The insertion below is that of SS, where it is
+largest, and the skew is the largest of the three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - base: insertion, SS (ps)
+     - base: skew (ps)
+     - ECO: insertion, SS (ps)
+     - ECO: skew (ps)
+   * - ``clk``
+     - 330.9
+     - 54.9 (SS)
+     - 330.0
+     - 54.3 (SS)
+   * - ``clk_axi``
+     - 291.4
+     - 14.6 (FF)
+     - 291.4
+     - 14.5 (FF)
+
+The ECO revision keeps every cell and wire of the clock tree, but its new signal
+wires couple to the tree and can move the arrivals. The RX parser and TX engine
+must therefore balance to the figures of the revision that they are built with.
 
 Port budgets
 ------------
@@ -624,11 +624,28 @@ the block's M9 pins, with the same width, pitch and offsets, so that they merge
 with them. Inside the block, M9 and M8 feed M7, M6 and M5 straps down to the M1 and
 M2 followpins, and the macros are reached on M4 from the M5 straps.
 
-The static drop inside the block, fed at its M9 pins, was 1.70% on VDD and 2.11%
-on VSS in run signoff-r3 against the specification's 3%, and 1.74% and 2.15% in
-run eco-r3. Because the drops of the two levels add, the top's grid must keep its
-own drop up to the block's M9 pins within what remains of the 3% for the ECO
-revision, 1.2% on VDD and 0.8% on VSS.
+Sign-off's static IR analysis feeds the block at its M9 pins. Because the drops of
+the two levels add, the top's grid must keep its own drop up to those pins within
+what the block leaves of the specification's 3%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - base: drop in the block
+     - base: left to the top
+     - ECO: drop in the block
+     - ECO: left to the top
+   * - VDD
+     - 1.29%
+     - 1.7%
+     - 1.29%
+     - 1.7%
+   * - VSS
+     - 1.08%
+     - 1.9%
+     - 1.08%
+     - 1.9%
 
 Resets
 ------
@@ -677,21 +694,35 @@ their synchronizers. Both are 0 in functional operation.
      - flops per chain
    * - 0 to 12 and 14
      - ``clk``
-     - 1,047
+     - 1,095
    * - 15
      - ``clk``
-     - 1,038
+     - 1,090
    * - 13
      - ``clk_axi``
      - 96
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, one clock domain a chain,
 stitched by location at placement and again along the clock tree once it is
-built, leaf by leaf, so the order of the flops in a chain follows the tree. The lengths are those of run signoff-r3 and change with
-each placement; the ECO revision keeps the base's chains. The shift mode's worst
-setup slack was +921.2 ps at SS in run signoff-r3 and +920.1 ps in run eco-r3,
-and its worst hold slack +2.1 ps and +2.2 ps at FF (the ECO's with 10 ps
-uncertainty).
+built, leaf by leaf, so the order of the flops in a chain follows the tree. The
+lengths above are those of run release-r12 (16,516 scan flops) and change with each
+placement. The ECO revision keeps the base's chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode
+     - base
+     - ECO
+   * - worst setup slack, SS
+     - +969.5 ps
+     - +969.5 ps
+   * - worst hold slack, FF
+     - +2.1 ps (5 ps uncertainty)
+     - +6.0 ps (10 ps uncertainty)
+   * - shift simulation through every chain
+     - pass, 16,516 flops
+     - pass, 16,516 flops
 
 Macros
 ------
@@ -742,9 +773,9 @@ Macros
 
 The power figures are the specification's estimates, 37 mW for the nine, and are
 what the block's IR analysis charges to each macro. The macros' own Liberty
-models, which are typical only, gave about 2.55 mW each on the testbench's
-workload at TT in run signoff-r3 (73.5 mW for the whole block), so every power
-figure that rests on them is an estimate.
+models, which are typical only, gave 2.55 to 2.57 mW each on the testbench's
+workload at TT in the base revision of run release-r12 (74.2 mW for the whole
+block), so every power figure that rests on them is an estimate.
 
 Revisions
 ---------
@@ -754,7 +785,8 @@ second. It is made on the base revision's routed database, with the clock tree,
 macros and pins frozen, and meets the second stepping's tighter hold and
 transition limits. The outline, the pins and the supply straps are the same in both,
 and every view, the LEF and the pin table included, is built and checked again
-from the ECO revision's own folder.
+from the ECO revision's own folder. The figures are sign-off's unless the row
+names the project's own check.
 
 .. list-table::
    :header-rows: 1
@@ -774,30 +806,32 @@ from the ECO revision's own folder.
    * - clock tree, macros, pins, outline
      - as built
      - unchanged
-   * - standard-cell instances added, resized or moved (sign-off, against the
-       base)
+   * - standard-cell instances added, resized, moved, removed, against the
+       base (limit 3%)
      -
-     - 993 added, 251 resized, 153 moved, 0 removed: 1.98% of the base's placed
-       cells (limit 3%)
-   * - hold buffers
-     - 3,965, 289.0 um2, 2.56% of the cell area
-     - 4,103, 299.2 um2, 2.63%: the ECO added 138 (10.2 um2), besides 855 slew
-       buffers
+     - 1,889, 75, 56, 0: 2.57% of the base's placed
+       cells
    * - placed cells, cell area
-     - 70,694, 11,306 um2
-     - 71,687, 11,393 um2
-   * - hold slack, SS / TT / FF
-     - +15.6 / +7.6 / +2.1 ps (5 ps uncertainty)
-     - +18.7 / +8.5 / +2.2 ps (10 ps uncertainty)
+     - 78,659, 12,310 um2
+     - 80,548, 12,464 um2
+   * - hold buffers (own cell check, limit 8% of the cell area)
+     - 5,887, 429.2 um2, 3.49%
+     - 6,118, 446.1 um2, 3.58%
+   * - SLVT cells (own cell check, limit 28%)
+     - 2,284, 2.9%
+     - 2,631, 3.3%
    * - setup slack, SS
-     - +39.9 ps
-     - +36.6 ps
+     - +9.7 ps
+     - +6.0 ps
+   * - hold slack, SS / TT / FF
+     - +20.5 / +11.3 / +2.1 ps
+     - +21.1 / +12.7 / +6.0 ps
    * - worst data slew, SS
-     - 113.9 ps (limit 120)
-     - 89.7 ps (limit 90)
-   * - sign-off run
-     - signoff-r3: SIGNOFF PASS
-     - eco-r3: SIGNOFF PASS
+     - 112.5 ps
+     - 80.9 ps
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
    * - views
      - ``build/views/base``
      - ``build/views/eco``
@@ -808,79 +842,54 @@ from the ECO revision's own folder.
 ECO revision, incremental flow
 ------------------------------
 
-The ECO revision is an incremental ECO on the base's routed database. While
-the router works, every clock net keeps its own wire, held as a FIXED wire,
-so that no clock wire of the base changes and the router keeps every
-spacing rule from the clock metal. Release 1.1 is commit 96f2c5a, run
-release-r6 (record "Run release-r6: release 1.1"), from one ``make signoff
-SIGNOFF_FLAGS=--release`` at 14 threads in a clone whose build folder began
-empty. Its base revision: SIGNOFF PASS, setup +37.1 ps at SS, hold +14.5 /
-+6.2 / +2.6 ps at SS / TT / FF (5 ps uncertainty), ``clk`` insertion
-345.1 ps at SS, hold buffers 3,966 (2.56%). Its ECO revision against that
-base, beside two earlier runs of the flow:
+The ECO revision is an incremental ECO on the base's routed database, in three
+rounds. The first round starts from the base layout and its extraction, and each
+later round repairs what the round before left on that round's own extraction:
+
+* Every cell is locked where it stands. The repair sizes and buffers for hold and
+  data slew against the second stepping's limits less the flow's margins, and the
+  clock tree's sinks keep their masters.
+* The added and resized cells are legalized, and each one that moves keeps one
+  site from every neighbour. A changed cell whose signal pins come within an M2
+  pitch of clock M2 metal then moves to the nearest place clear of it.
+* The nets of the changed cells lose their wires and are routed again. The clock
+  tree's wires are held as fixed metal while they route, so that no clock wire of
+  the base changes and the router keeps every spacing rule from it. The first two
+  rounds also keep the tracks beside the clock wires clear. The last round routes
+  its few nets without those keep-outs, because the detours round them put data
+  pins back over the slew limit.
+
+A clean-up then routes again every signal net that a router marker names, with
+the clock wires still held. The router's check on the whole layout runs on two
+route-cell sizes, and a marker between a clock net and a signal net counts when
+both report it. Last, each cell that still drives a data pin over the slew target
+takes its SLVT twin, which has the same outline and pins, so no cell or wire
+moves. A buffer that its twin leaves over the target takes the smallest stronger
+SLVT buffer that meets it, and its nets are routed again beside the held clock
+wires.
+
+Besides sign-off's frozen check (ports, pins, pin order, outline, clock tree and
+logic), the project's own checks hold the ECO to its frozen parts:
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - release 1.1 (release-r6)
-     - release-r4
-     - eco-r5 (on the base of rebuild-r1)
-   * - metal: signal nets with other wires, new nets
-     - 1,298, 1,272
-     - 1,368, 1,296
-     - 1,362, 1,272
-   * - metal: clock nets with other wires
-     - 0 of 2,272
-     - 0 of 2,272
-     - 0 of 2,272
-   * - cells added, resized, moved (all resized), removed; touched
-     - 1,272, 87, 60, 0; 2.01%
-     - 1,296, 90, 64, 0; 2.05%
-     - 1,272, 88, 65, 0; 2.02%
-   * - hold buffers
-     - 4,211, 307.1 um2, 2.69% of the cell area
-     - 4,230, 308.5 um2, 2.70%
-     - 4,239, 309.1 um2, 2.71%
-   * - hold slack, SS / TT / FF (10 ps uncertainty)
-     - +21.0 / +11.2 / +4.80 ps
-     - +20.3 / +10.1 / +4.85 ps
-     - +21.3 / +10.9 / +5.0 ps
-   * - setup slack, SS
-     - +35.7 ps
-     - +35.9 ps
-     - +32.7 ps
-   * - worst data slew, SS (limit 90 ps)
-     - 81.0 ps
-     - 83.2 ps
-     - 82.8 ps
-   * - ``clk`` insertion, SS (its base; limit 350 ps)
-     - 349.1 ps (345.1 ps)
-     - 347.2 ps (344.3 ps)
-     - 351.4 ps (344.7 ps), over
-   * - sign-off
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-     - every check passed (on pending rows removed since)
-
-The ECO's ``clk`` latency is 3 to 7 ps longer than the base's at SS (4.0 ps
-in release 1.1), all of
-it from coupling of the ECO's new wires to the clock tree (run eco-r5: the
-ECO layout with the base's extraction reads the base's 344.7 ps). A top that
-balances its clock to the block's views should take the ECO revision's
-latency from the ECO revision's own views, not the base's.
+   * - check
+     - ECO of run release-r12
+   * - clock nets with other wires than in the base
+     - 0 of 2,342
+   * - signal nets of the base with other wires, and new signal nets
+     - 1,779 and 1,889
+   * - coupling of the clock nets to signal nets, base and ECO
+     - 256.8 fF, 264.3 fF
+   * - macros in the base and in the ECO, placed and oriented alike
+     - 9, 9
 
 Check results
 -------------
 
-``make views`` and ``make views-bad`` ran on the build folder of runs signoff-r3
-(base) and eco-r3 (ECO). Every check passed on the good views and failed on both
-bad ones (table below). ``make views`` on the build folders of runs
-release-r4, release-r5 and release-r6 (release 1.1) passed every check
-again with the same figures to within 0.02 ps and 0.1 point; ``make
-views-bad`` ran on the build folders of release-r5 and release-r6 and
-failed both bad views of both revisions there; it did not run on
-release-r4's:
+``make views`` ran on the base revision's build folder of run release-r12, and
+every check passed. So did every check on the ECO revision's.
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +901,7 @@ release-r4's:
      - ECO SS
      - ECO TT
      - ECO FF
-   * - LEF: 796 pins, 212.112 x 164.160 um
+   * - LEF: 796 pins, 215.568 x 168.480 um
      - pass
      -
      -
@@ -907,39 +916,31 @@ release-r4's:
      - 2,824
      - 2,824
    * - worst difference in setup, hold and longest clock to output (ps)
-     - 0.59
-     - 0.56
-     - 0.57
-     - 0.59
-     - 0.56
-     - 0.58
+     - 0.90
+     - 0.86
+     - 0.86
+     - 0.90
+     - 0.86
+     - 0.87
    * - shortest clock to output below the model
-     - 5.6%
      - 5.1%
      - 4.7%
-     - 5.5%
-     - 5.0%
-     - 4.6%
-   * - LEF with ``clk`` moved and the outline cut
-     - fails on both faults
+     - 4.3%
+     - 5.1%
+     - 4.7%
+     - 4.3%
+   * - pin table the same as the base's
      -
      -
-     - fails on both faults
+     -
+     - yes
      -
      -
-   * - SS model checked as the FF one
-     -
-     -
-     - fails, 2,824 figures off, worst 282.7 ps
-     -
-     -
-     - fails, 2,824 figures off, worst 283.5 ps
-
-The pin tables of the two revisions, as ``make views`` writes them, are
-identical.
 
 Not run or not checked:
 
+* ``make views-bad`` did not run on the build folders of run release-r12, so the
+  checks were not shown to fail on a bad view in this run.
 * A Liberty model of the shift mode. The models are of the functional mode only,
   and the top times scan shift with the shift SDC on the block's netlist and SPEF.
 * The GDS, the netlist and the SPEF are copies of the revision's files, and the

@@ -682,11 +682,11 @@ again with their own, and no longer route every signal net. ``make eco-headroom`
 run on the signoff-r3 database; the figures above are the ECO stage's own
 reports of its start and repair.
 
-The finished ECO, run eco-r3 (see the run record "ECO run eco-r3"), took two
-rounds, a clean-up of the router's markers and a threshold swap of five slew
-drivers. Sign-off counts 993 cells added, 251 resized and 153 moved, 1.98% of
-the placed cells, and the ECO's 138 hold buffers add 10.2 um2, taking the hold
-buffers from 2.56% to 2.63% of the cell area.
+The ECO of release 1.2 (run release-r12) took three rounds, a clean-up that
+found no marker between clock and signal wires, and a threshold swap in which two
+buffers were sized up. Sign-off counts 1,889 cells added, 75 resized and 56 moved
+(all 56 among the resized), 2.57% of the base's placed cells, and the ECO's 231
+hold buffers take the hold buffers from 3.49% to 3.58% of the cell area.
 
 Sizes
 -----

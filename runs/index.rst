@@ -416,3 +416,25 @@ is not a sign-off figure. Cells are placed cells without taps and fill.
      - 78,106
      - 12,255
      - ``release_r11.rst``
+   * - clean-trial-r10
+     - a working copy of 972586c's clean-up (cells moved at shorts only), on a copy of release-r10's third ECO round
+     - clean-up: 8 of 14 check markers between clock and signal wires reported on both route-cell sizes, 0 after two passes; sign-off's routing check passed on the result
+     - 
+     - 
+     - 
+     - 
+     - 0 (sign-off's routing check)
+     - 
+     - 
+     - ``release_r12.rst``
+   * - release-r12
+     - be78cbd (floorplan at 53%), then 39ddbf4 (global route: slew repair before setup repair), 972586c (ECO clean-up and cells off clock M2) and 8529dab (ECO slew stage sizing), 14 threads, empty build folder
+     - base SIGNOFF PASS (28 passed) and every own check passed; first global route stopped at its gate (-30.8 ps); ECO first SIGNOFF FAIL on two data pins over 90 ps, then SIGNOFF PASS (29 passed, with --record) and every own check passed; release run at 171a6c1 with --release: SIGNOFF PASS for both (29 and 30 passed)
+     - +9.7 / +6.0
+     - 0
+     - +2.1 / +6.0 (FF)
+     - none
+     - none
+     - 78,659 / 80,548
+     - 12,310 / 12,464
+     - ``release_r12.rst``
