@@ -320,7 +320,8 @@ run's layouts, and each check failed on its bad input:
    FAIL: clock net clk_pin25657 has other wires in the ECO layout
    Error: eco_clock_wire_lost.tcl, 13 clock net clk_pin25657 has lost its wire
 
-Not run on this run's views: ``views-bad``, whose bad inputs last ran on
-release 1.1's and release-r5's views. The test command (``.ci/run``) passed on
-a clean clone of 8529dab ("ci: 3 passed, 0 failed"); the commits after it
-change only the record, the pending list and documents.
+After it, ``make views-bad`` ran on the views of both revisions, and the
+view checks failed on the bad LEF (size and pin faults) and on the SS model
+read as the FF one (2,557 and 2,558 faults), as they must. The test command (``.ci/run``) passed on
+a clean clone of 8529dab and again on one of c76aa4a, the commit of the
+documents ("ci: 3 passed, 0 failed" both times).

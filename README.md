@@ -27,9 +27,9 @@ layouts were built in that folder by the parts of the same target
 (`signoff-base`, `eco`, `eco-signoff` with `--record`, `views`) at the
 commits that the run record names; the last run found every stage's
 inputs unchanged and rebuilt nothing. The figures below come from that
-run. The test command (`.ci/run`) passed on a clean clone of 8529dab
-("ci: 3 passed, 0 failed", about 1,000 s); the commits after it change
-only the record, the pending list and documents.
+run. The test command (`.ci/run`) passed on a clean clone of c76aa4a
+("ci: 3 passed, 0 failed", 752 s); the commits after it change this
+file and the run record only.
 
 Release 1.1 (commit 96f2c5a, run release-r6) had four defects at its ports,
 which the next section lists, and its layout was timed with both clock
@@ -144,6 +144,9 @@ Closed:
 - The ECO revision's sign-off reads its own locked limits, and the clock pin
   offset (30 ps either way) is in the constraints of both modes and both
   revisions.
+- Every own check fails on its bad input on release-r12's layouts and
+  views (`make checks-bad`, `eco-checks-bad`, and `views-bad` for both
+  revisions; `runs/release_r12.rst`).
 - Self-checking testbench against the reference model, on the RTL and on both
   netlists; mutants and coverage in CI. Three survivors of the current draw
   (10, 18, 105) are equivalent at the ports (`runs/bench.rst`).
@@ -153,10 +156,6 @@ Open:
   C7 open. C9 stays as a limit of the rule: a full list of unmatched headers,
   a full active set and a parked activation that matches none of them wait
   until a core reset.
-- `make views-bad` did not run on release-r12's views; it last ran on
-  release 1.1's and release-r5's (`runs/release_r6.rst`). `make
-  checks-bad` and `eco-checks-bad` ran on release-r12's layouts, and each
-  check failed on its bad input (`runs/release_r12.rst`).
 - The base built twice. From one global-route database the later stages
   repeat byte for byte, but two builds of one commit still differ (4.2 ps
   of setup between release-r7 and release-r8), because the repairs in the
